@@ -17,7 +17,8 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 .PHONY: synth-tile floorplan-tile place-tile ci-tile-place check-tile-placed check-tile-floorplan
-.PHONY: image-tile abstract-tile clean-tile ci-tile-bad
+.PHONY: image-tile abstract-tile abstract-tile-placed clean-tile ci-tile-bad clock-report-tile
+.PHONY: cts-tile route-tile final-tile image-tile-routed
 
 synth-tile:
 	$(TILE_FLOW) synth
@@ -56,17 +57,48 @@ ci-tile-bad:
 check-tile-floorplan:
 	$(TILE_FLOW) run RUN_SCRIPT=flow/checks/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# Views for the top from the placed database: the LEF, and a Liberty view of each
-# corner written in a session of its own, so that each has its own clock to output.
-abstract-tile:
+# Views for the top: the LEF, and a Liberty view of each corner written in a session of
+# its own, so that each has its own clock to output. CI builds them from the placed
+# database, and the release from the routed one.
+abstract-tile-placed:
 	$(TILE_FLOW) place
 	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 	$(TILE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
 
+abstract-tile: final-tile
+	for corner in slow fast typical; do \
+	  $(TILE_FLOW) run RUN_SCRIPT=flow/xseq_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner || exit 1; \
+	done
+
+# Clock tree, routing and the final database with its GDS
+cts-tile:
+	$(TILE_FLOW) cts
+
+route-tile:
+	$(TILE_FLOW) route
+
+final-tile:
+	$(TILE_FLOW) finish
+
 image-tile:
 	$(TILE_FLOW) place
-	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) run RUN_SCRIPT=flow/xseq_tile/image.tcl RUN_LOG_NAME_STEM=image
+	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) run RUN_SCRIPT=flow/xseq_tile/image.tcl RUN_LOG_NAME_STEM=image \
+	  TILE_IMAGE_STAGE=3_place TILE_IMAGE=$(abspath doc/images/xseq_tile_placed.png)
+
+image-tile-routed: final-tile
+	QT_QPA_PLATFORM=offscreen $(TILE_FLOW) run RUN_SCRIPT=flow/xseq_tile/image.tcl RUN_LOG_NAME_STEM=image_routed \
+	  TILE_IMAGE_STAGE=6_final TILE_IMAGE=$(abspath doc/images/xseq_tile_routed.png)
+
+# Clock arrival by group of sinks, at each corner in a session of its own
+TILE_CLOCK_STAGE ?= 4_1_cts
+clock-report-tile:
+	for corner in slow fast; do \
+	  $(TILE_FLOW) run RUN_SCRIPT=flow/xseq_tile/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CORNERS=$$corner CLOCK_REPORT_ODB=$(abspath $(TILE_WORK))/results/asap7/xseq_tile/base/$(TILE_CLOCK_STAGE).odb \
+	    || exit 1; \
+	done
 
 clean-tile:
 	rm -rf $(TILE_WORK)

@@ -55,7 +55,7 @@ step "scan shift simulation of xseq_tile" scripts/scan_shift/run.sh tile "$tile_
 step "scan shift simulation fails on broken chains" scripts/scan_shift/run.sh --bad tile "$tile_placed"
 
 # partition views, then the top's synthesis on them
-step "xseq_tile abstract views" make --no-print-directory abstract-tile
+step "xseq_tile abstract views" make --no-print-directory abstract-tile-placed
 step "xseq_top synthesis" make --no-print-directory synth-top
 
 # early sign-off of both levels

@@ -178,18 +178,24 @@ set tech [[ord::get_db] getTech]
 set max_layer $::env(MAX_ROUTING_LAYER)
 item "signal layer setting" [expr {$max_layer eq "M6"}] "MAX_ROUTING_LAYER $max_layer"
 set max_level [[$tech findLayer M6] getRoutingLevel]
+set segment_codes [lmap code {PATH JUNCTION SHORT VWIRE POINT POINT_EXT RECT} {set odb::dbWireDecoder_$code}]
+set decoder [odb::dbWireDecoder]
 set high_wires 0
+set wire_shapes 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_level} {
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code ni $segment_codes} continue
+    incr wire_shapes
+    if {[[$decoder getLayer] getRoutingLevel] > $max_level} {
       incr high_wires
     }
   }
 }
-item "signal wires" [expr {$high_wires == 0}] "$high_wires signal wire shapes above M6"
+item "signal wires" [expr {$high_wires == 0}] "$high_wires of $wire_shapes signal wire segments above M6"
 
 set supply_layers {}
 foreach net [$block getNets] {

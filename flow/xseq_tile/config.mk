@@ -72,6 +72,13 @@ export TILE_SYNC_FIRST_STAGE = \.meta\[[0-9]+\]
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TILE_DIR)/pre_clock.tcl
+# The tree ends at the clock gates and the free registers, and each gate drives its
+# registers directly, so gates are split to 16 registers in one place on an x5 cell.
+# That keeps the gated clock pins' slew within sign-off's 60 ps at typical.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk
+export TILE_CLOCK_GATE_SINKS = 16
+export TILE_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export POST_CTS_TCL = $(TILE_DIR)/clock.tcl
 export TILE_SDC_FILE = $(TILE_DIR)/flow.sdc
 # Hold inside a partition reads a few ps worse in flat timing than alone.
@@ -89,6 +96,7 @@ $(call keep_settings,synth,$(VERILOG_FILES) $(SYNTH_HDL_FRONTEND) $(ABC_CLOCK_PE
   $(CORNER) $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(DONT_USE_CELLS))
 $(call keep_settings,floorplan,$(DIE_AREA) $(CORE_AREA) $(TILE_M5_STRAP) $(TILE_M6_STRAP) \
   $(TILE_M7_STRAP) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER))
+$(call keep_settings,cts,$(CTS_ARGS) $(TILE_CLOCK_GATE_SINKS) $(TILE_CLOCK_GATE_CELL))
 $(call keep_settings,place,$(PLACE_DENSITY) $(TILE_SCAN_CHAINS) $(TILE_SCAN_MAX_LENGTH) \
   $(TILE_SYNC_FIRST_STAGE))
 
@@ -99,4 +107,5 @@ $(TILE_RESULTS)/3_1_place_gp_skip_io.odb: $(TILE_SETTINGS)/place
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_DIR)/global_place.tcl flow/lib/scan.tcl
 $(TILE_RESULTS)/3_4_place_resized.odb: $(TILE_DIR)/resize.tcl
 $(TILE_RESULTS)/3_5_place_dp.odb: $(TILE_DIR)/detail_place.tcl
-$(TILE_RESULTS)/4_1_cts.odb: $(TILE_DIR)/clock.tcl
+$(TILE_RESULTS)/4_1_cts.odb: $(TILE_SETTINGS)/cts $(TILE_DIR)/pre_clock.tcl $(TILE_DIR)/clock.tcl \
+  flow/lib/clock_gates.tcl

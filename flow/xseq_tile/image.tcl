@@ -1,7 +1,7 @@
-# Picture of the placed partition for the documents, without the power grid
+# Picture of the partition for the documents, without the power grid
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(TILE_IMAGE_STAGE).odb
 save_image -width 240 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  doc/images/xseq_tile_placed.png
+  $::env(TILE_IMAGE)

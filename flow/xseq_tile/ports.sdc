@@ -9,7 +9,9 @@ set driven [all_inputs]
 if {!$drive_clock} {
   set driven [delete_from_list $driven [get_ports clk]]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+if {![info exists drive_inputs] || $drive_inputs} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+}
 set_load 5 [all_outputs]
 
 # Each budget is the partition's share of the cycle, pin to flop or flop to pin, and

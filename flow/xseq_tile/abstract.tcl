@@ -1,0 +1,17 @@
+# Hand-off views of xseq_tile from the final database: the abstract LEF, and the Liberty
+# view of the one corner loaded (CORNERS), each corner in a session of its own.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc flow/xseq_tile/views.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# write_timing_model counts a source latency into the model
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+write_timing_model -scene $corner $::env(RESULTS_DIR)/xseq_tile_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/xseq_tile.lef
