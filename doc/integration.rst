@@ -33,11 +33,13 @@ west          ``bank_req_valid``, ``bank_req_addr``,        by tile, tile 0 at t
                                                             above it. Request address and valid pins at the
                                                             middle
 east          ``lane_valid``, ``lane_data``, ``lane_tag``,  by tile, beside each partition, data pins by bit
-              ``lane_parity``                               index
+              ``lane_parity``, ``scan_in`` and ``scan_out`` index. Scan ports 8t to 8t+7 level with tile
+              0 to 63                                       t's scan pins
 east, middle  ``ingress_valid``, ``ingress_data``,          beside the spine
               ``sync_start``, ``sync_done``,
               ``status_error``, ``clk``, ``rst_n``, test
-              and scan ports
+              ports and ``scan_in`` and ``scan_out`` 64 to
+              68
 ============= ============================================= ===================================================
 
 The index of a tile, bank, lane and scan chain within each bus is given in
@@ -119,7 +121,7 @@ func   0           0             normal operation
 shift  1           1             scan load and unload, ``clk`` at 10 ns
 ====== =========== ============= ===================================================
 
-The block is full scan and has 68 chains, eight for each partition and four
+The block is full scan and has 69 chains, eight for each partition and five
 for the top's own logic, each of at most 600 flops. A full load therefore
 takes at most 600 shift cycles, or 6 us. Every clock gate opens while ``scan_en`` is
 high. Only the two modes above are timed.

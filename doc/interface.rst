@@ -236,8 +236,8 @@ tdo                out   1       test data out, changes on the falling edge of t
 trst_n             in    1       test reset, active low, asynchronous
 scan_en            in    1       scan shift enable
 test_mode          in    1       scan test mode, bypasses the reset synchronizer
-scan_in            in    68      tile t chain k at index 8t+k, the top's own at 64 to 67
-scan_out           out   68      as scan_in, tied low before scan insertion
+scan_in            in    69      tile t chain k at index 8t+k, the top's own at 64 to 68
+scan_out           out   69      as scan_in, tied low before scan insertion
 ================== ===== ======= ===========================================================
 
 The bank ports and lanes are the partitions' own, with no flip-flop of the top

@@ -260,9 +260,10 @@ Scan
 Both levels are full scan. Every flop that can be scanned becomes an ASAP7 scan
 flop (SDFH), and the chains are stitched by location after placement. Each
 partition has eight chains, which the top brings straight out to its scan
-ports, and the top has four chains of its own. With about 2,800 flops a
-partition's chains hold about 350 flops each, against a limit of 600. No chain
-ends on a synchronizer's first stage.
+ports, and the top has five chains of its own. With about 2,800 flops a
+partition's chains hold about 350 flops each, against a limit of 600. The top
+scans 2,435 flops, more than four chains of 600 can hold, so its five chains
+take 487 each. No chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
@@ -351,16 +352,17 @@ of the column's full height would sit near 20%, because the SRAM width sets
 the spine's width. We keep it compact and set it from the measured area. The strips east of the column above and below the spine are
 routing bays for lanes and descriptor links, with repeaters only.
 
-The lanes run straight east from each partition to the top's east edge, which
-carries them in tile order, followed by the ingress, sync, status, test, clock
-and reset ports at the spine. Over the SRAMs, which block M1 to M4, the lanes
-can only use M6, because M5 and M7 run north to south. The top therefore keeps
-its M6 straps off the SRAMs. The lanes cross an SRAM at the density of the
-partition's east edge, 146 wires in 107 um, which takes about 9% of the M6
-tracks over it.
+The lanes and the partitions' scan chains run straight east from each
+partition to the top's east edge, which carries them in tile order, each scan
+port level with its partition pin. The ingress, sync, status, test, clock and
+reset ports and the top's own scan ports follow at the spine. Over the SRAMs,
+which block M1 to M4, these wires can only use M6, because M5 and M7 run north
+to south. The top therefore keeps its M6 straps off the SRAMs. The lanes and
+scan wires cross an SRAM at the density of the partition's east edge, 162 wires
+in 107 um, which takes about 10% of the M6 tracks over it.
 
-A strip of 1.7 um along the east edge takes the lane port buffers of the tiles
-above and below the spine. The die is then about 86 um wide (west channel,
+A strip of 1.7 um along the east edge takes the lane and scan port buffers of
+the tiles above and below the spine. The die is then about 86 um wide (west channel,
 partition, spine and strip) and 876 um tall on the estimated outline. On the
 measured partition the die is 91.584 by 962.496 um, the partitions stand at a
 pitch of 120 um with channels of 2.28 um, and the spine is at 53.6% (run

@@ -23,11 +23,11 @@ module xseq_top
   input  logic          trst_n,
   input  logic          scan_en,
   input  logic          test_mode,
-  // The top's own chain inputs (64 to 67) have no load until scan insertion.
+  // The top's own chain inputs (64 to 68) have no load until scan insertion.
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [67:0]   scan_in,
+  input  logic [68:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [67:0]   scan_out
+  output logic [68:0]   scan_out
 );
 
   logic          core_rst_n;
@@ -483,6 +483,6 @@ module xseq_top
 
 
   // The top's own chains are stitched at scan insertion.
-  assign scan_out[67:64] = '0;
+  assign scan_out[68:64] = '0;
 
 endmodule

@@ -38,6 +38,7 @@ top_place         placement     -421.7   -18,093                                
 top_reset_copies  placement     -42.6    -160.2                                  1,584       12,834
 top_ir_early      placement                                                                  
 top_scan          placement     -68.4    -324.5                                  1,584       12,834
+top_scan5         placement     0        0        -11.1                          1,694       10,425
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 top_place is the first placement on the 16-row partition. top_reset_copies is the same
@@ -45,4 +46,7 @@ flow at 20 rows after the core reset was split into a copy for each partition, f
 distributor and for the status snapshot (run record top_reset_copies). Its area and
 cells are the spine's standard cells; the spine is at 53.6% with the four SRAMs.
 top_scan adds the top's own scan chains (run record top_scan); its misses are the
-functional-mode paths from ``scan_in`` into the partitions and one reset copy.
+functional-mode paths from ``scan_in`` into the partitions and one reset copy. top_scan5
+gives the top a fifth chain and places each partition's scan ports beside it, and no
+setup endpoint fails. Its area and cells count the standard cells whose origin lies in
+the spine.

@@ -1,8 +1,9 @@
 Top scan insertion
 ==================
 
-The top's own logic now has four chains, ``scan_in[64..67]`` to ``scan_out[64..67]``,
-beside the partitions' 64, which pass through the top untouched. ``flow/xseq_top/scan.tcl``
+The top's own logic now has five chains, ``scan_in[64..68]`` to ``scan_out[64..68]``,
+beside the partitions' 64, which pass through the top untouched. The first run had four,
+on ports 64 to 67, and the fifth came with run top_scan5. ``flow/xseq_top/scan.tcl``
 runs twice. Before the floorplan it swaps every flop on ``clk`` for an SDFH scan flop with
 SE on ``scan_en``, so that the spine is sized for the larger cells. After global placement
 it stitches the chains by location with the partition's procs. All 14 clock gates already
@@ -27,25 +28,28 @@ Chains
 The spine is 27 um wide and 316 um tall, so each chain takes a band of its height and runs
 north along the band's east half and back south along its west half. The partition's order,
 across the band and back, gave 26.8 mm of chain wire in the spine (8.5 mm in each of the two
-middle chains). Along the band it is 6.1 mm. The scan ports sit together at y = 399 to
-418 um on the east edge.
+middle chains). Along the band it is 6.1 mm for four chains and 7.0 mm for five. The
+partitions' scan ports sit on the east edge level with their partition pins, at most
+3.07 um away, and the top's own ten at y = 362 to 365 um. In the first run all 136 sat
+together at y = 399 to 418 um. The table gives the five chains of run top_scan5.
 
 ===== ====== ============== =========== ===================================================
 chain flops  band y (um)    wire (um)   last flop
 ===== ====== ============== =========== ===================================================
-64    608    323 to 363     2,359       ``u_desc_distributor.g_link[1].link_data[78]``
-65    609    363 to 438     1,435       ``u_desc_distributor.g_link[2].link_data[60]``
-66    609    436 to 574     1,002       ``u_ingress_decoder.sync_ignored_count[1]``
-67    609    573 to 639     1,298       ``u_desc_distributor.g_link[4].link_data[42]``
+64    487    323 to 387     1,443       ``u_slot_timer.g_tile[2].tile_count[0]``
+65    487    371 to 431     1,790       ``u_slot_timer.g_tile[2].tile_active``
+66    487    430 to 479     1,190       ``u_desc_distributor.g_link[3].link_data[93]``
+67    487    479 to 577     1,259       ``u_desc_distributor.desc_flush[5]``
+68    487    576 to 639     1,358       ``u_desc_distributor.g_link[5].link_data[92]``
 ===== ====== ============== =========== ===================================================
 
-The chains are 9 flops longer than the 600 of the plan (section Scan) and of the
-integration notes (section Scan), because 2,435 flops do not fit four chains of 600. The
-flow warns and stitches them anyway::
+The four chains of the first run held 608 and 609 flops, 9 more than the 600 of the plan
+(section Scan) and of the integration notes (section Scan), because 2,435 flops do not
+fit four chains of 600. The flow warns in that case and stitches them anyway::
 
     [WARNING FLW-0921] 2435 scan flops need chains of 609, beyond the limit of 600.
 
-This miss stands until a fifth chain port is added to the top or 35 flops go.
+Five chains of 487 meet the limit.
 
 Timing
 ------
@@ -78,11 +82,14 @@ without scan                     -42.6    -160.2    -15.5     7 (6 scan_in, 1 ti
 scan, chains across the band     -81.3    -3,816.2  -10.2     73 (65 distributor reset)
 scan, chains along the band      -81.8    -3,789.9  -10.8     73 (65 distributor reset)
 scan, reset flops at x3          -68.4    -324.5    -11.3     9 (8 scan_in, 1 tile reset)
+top_scan5                        0        0         -11.1     0, worst slack +54.4
 ================================ ======== ========= ========= ============================
 
-What fails now is the functional-mode timing from the top's ``scan_in`` ports to the
-partitions' scan inputs (worst ``u_tile7/scan_in[7]``), which failed before scan too, and
-one tile reset copy. The top's own chains meet both modes: ``scan_in[64..67]`` have 366 ps or
+With the reset flops at x3, what failed was the functional-mode timing from the top's
+``scan_in`` ports to the partitions' scan inputs (worst ``u_tile7/scan_in[7]``), which
+failed before scan too, and one tile reset copy. In top_scan5 the partitions' scan ports
+stand beside their partitions, and no setup endpoint fails (run record top_scan5). In
+the x3 run the top's own chains meet both modes: ``scan_in[64..67]`` have 366 ps or
 more of slack in functional mode and ``scan_out[64..67]`` 298 ps or more. Shift mode has
 no setup failure, and the worst hold on an SI pin is +15.5 ps. Hold figures are the SRAM
 inputs in both cases. The spine is 14 um taller and at 53.1% (1,786 um2 of cells, 888 um2 of them scan
@@ -99,7 +106,8 @@ Scan shift
     68 of 68 chains pass
     SCAN SHIFT PASS top
 
-The simulation took 7.5 minutes. Not run: the faulted variants (``run.sh --bad top``),
+The simulation took 7.5 minutes. On top_scan5 it passes all 69 chains (run record
+top_scan5). Not run on the first placement: the faulted variants (``run.sh --bad top``),
 clock tree and routing with the chains, the early sign-off on this database, and the
 partition flow after the shared scan procs gained their optional arguments (its calls
 keep the old defaults).

@@ -43,7 +43,7 @@ module xseq_top_tb;
   logic              dut_sync_done;
   logic              dut_status_error;
   logic              dut_tdo;
-  logic [67:0]       dut_scan_out;
+  logic [68:0]       dut_scan_out;
 
   xseq_top dut (
     .clk            (clk),
@@ -67,7 +67,7 @@ module xseq_top_tb;
     .trst_n         (trst_n),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (68'd0),
+    .scan_in        (69'd0),
     .scan_out       (dut_scan_out)
   );
 

@@ -80,14 +80,20 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_release.tcl
 
 # scan chains of the top's own logic, stitched after global placement
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan.tcl
-export TOP_SCAN_CHAINS = 4
+export TOP_SCAN_CHAINS = 5
 export TOP_SCAN_FIRST_PORT = 64
 export TOP_SCAN_MAX_LENGTH = 600
 # synchronizer first stages, by the register name of their wrapper
 export TOP_SCAN_SYNC_FIRST_STAGE = \.meta\M
 
 # clock tree
+# As in the partition, the tree ends at the clock gates, the registers, the SRAMs and the
+# partitions' clock pins, and each gate drives at most 16 registers directly.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_DIR)/pre_clock.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk
+export TOP_CLOCK_GATE_SINKS = 16
+export TOP_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export TOP_SDC_FILE = $(TOP_DIR)/func.sdc
 export HOLD_SLACK_MARGIN = 10
@@ -105,6 +111,7 @@ $(call top_keep,synth,$(VERILOG_FILES) $(SYNTH_BLACKBOXES) $(ABC_CLOCK_PERIOD_IN
   $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(DONT_USE_CELLS))
 $(call top_keep,floorplan,$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(MACRO_ROWS_HALO_X) \
   $(MACRO_ROWS_HALO_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CORNERS))
+$(call top_keep,cts,$(CTS_ARGS) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL))
 $(call top_keep,place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(DONT_BUFFER_PORTS) \
   $(TOP_SCAN_CHAINS) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_MAX_LENGTH) $(TOP_SCAN_SYNC_FIRST_STAGE))
 
@@ -117,7 +124,8 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_DIR)/bumps.tcl
 $(TOP_RESULTS)/3_1_place_gp_skip_io.odb: $(TOP_SETTINGS)/place
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_DIR)/place.tcl $(TOP_DIR)/scan.tcl flow/lib/scan.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_DIR)/place_legalize.tcl $(TOP_DIR)/place_release.tcl
-$(TOP_RESULTS)/4_1_cts.odb: $(TOP_DIR)/clock.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_SETTINGS)/cts $(TOP_DIR)/pre_clock.tcl $(TOP_DIR)/clock.tcl \
+  flow/lib/clock_gates.tcl
 
 # The port list is rewritten only when it changes, so that a change inside the partition
 # does not resynthesize the top.

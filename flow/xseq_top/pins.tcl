@@ -7,7 +7,7 @@
 # t * width + j of the top's bus.
 set bus_width [dict create]
 foreach mterm [$tile_master getMTerms] {
-  if {[regexp {^(bank_\w+|lane_\w+)\[(\d+)\]$} [$mterm getName] -> bus bit]} {
+  if {[regexp {^(bank_\w+|lane_\w+|scan_in|scan_out)\[(\d+)\]$} [$mterm getName] -> bus bit]} {
     dict incr bus_width $bus
   }
 }
@@ -36,11 +36,7 @@ foreach inst $tiles {
 }
 puts "Pins: [llength $edge_ports] bank and lane ports level with their partition pins"
 
-# spine ports
-# Ingress, sync, status, test, clock and reset enter on the east edge along the spine, on
-# M4 tracks left free between the lanes of the tiles beside it: clk and rst_n at the
-# middle, where the clock tree's root and the reset synchronizer sit, and the rest south
-# to north from the spine's lower end.
+# free M4 tracks on the east edge
 set taken {}
 foreach port $edge_ports {
   set pin [lindex [[$block findBTerm $port] getBPins] 0]
@@ -64,17 +60,45 @@ proc free_track {y taken} {
   return $y
 }
 
-proc place_spine_port {port y} {
+proc place_east_port {port y} {
   upvar die_width die_width
   place_pin -pin_name $port -layer M4 -location [list $die_width $y] \
     -pin_size {0.4 0.024} -force_to_die_boundary
 }
 
+# partition scan ports
+# A partition's chains pass straight through the top, so each scan port sits on the east
+# edge level with its partition pin, on the first free M4 track from that pin's height.
+# The path is then the crossing of the spine or bay beside the partition.
+set scan_ports {}
+foreach inst $tiles {
+  regexp {u_tile(\d+)} [$inst getName] -> t
+  set origin_y [lindex [$inst getLocation] 1]
+  foreach mterm [$tile_master getMTerms] {
+    if {![regexp {^(scan_in|scan_out)\[(\d+)\]$} [$mterm getName] -> bus chain]} {
+      continue
+    }
+    set port "$bus\[[expr {$t * [dict get $bus_width $bus] + $chain}]\]"
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set y [ord::dbu_to_microns [expr {$origin_y + ([$shape yMin] + [$shape yMax]) / 2}]]
+    set y [free_track $y $taken]
+    place_east_port $port $y
+    set taken [lsort -real [concat $taken [list $y]]]
+    lappend scan_ports $port
+  }
+}
+puts "Pins: [llength $scan_ports] partition scan ports level with their partition pins"
+
+# spine ports
+# Ingress, sync, status, test, clock, reset and the top's own scan chains enter on the east
+# edge along the spine, on M4 tracks left free between the lanes of the tiles beside it:
+# clk and rst_n at the middle, where the clock tree's root and the reset synchronizer sit,
+# and the rest south to north from the spine's lower end.
 set spine_middle [expr {[snap [expr {($spine_y0 + $spine_y1) / 2}] $track_grid] + 0.012}]
 set clk_y [free_track $spine_middle $taken]
-place_spine_port clk $clk_y
+place_east_port clk $clk_y
 set reset_y [free_track [expr {$clk_y + 2 * $track_grid}] $taken]
-place_spine_port rst_n $reset_y
+place_east_port rst_n $reset_y
 set taken [lsort -real [concat $taken [list $clk_y $reset_y]]]
 
 set y [expr {[snap_up $spine_y0 $track_grid] + 0.012}]
@@ -82,8 +106,11 @@ foreach pattern {ingress_valid ingress_data[*] sync_start sync_done status_error
                  tck tms tdi tdo trst_n scan_en test_mode scan_in[*] scan_out[*]} {
   set names [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
   foreach port $names {
+    if {$port in $scan_ports} {
+      continue
+    }
     set y [free_track $y $taken]
-    place_spine_port $port $y
+    place_east_port $port $y
     set y [expr {$y + $track_grid}]
   }
 }

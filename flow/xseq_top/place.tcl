@@ -13,7 +13,8 @@ foreach inst [$block getInsts] {
 buffer_ports
 
 # Each port buffer joins the region beside its port: bank ports the west channel, lanes
-# the bay or the spine beside them, the spine's own ports the spine. Every other cell of
+# and partition scan ports the bay or the spine beside them, the spine's own ports the
+# spine. Every other cell of
 # the top joins the spine.
 foreach region [$block getRegions] {
   set group([$region getName]) [odb::dbGroup_create $region [$region getName]]
@@ -24,7 +25,7 @@ foreach bterm [$block getBTerms] {
   set side spine
   if {[string match bank_* [$bterm getName]]} {
     set side west_channel
-  } elseif {[string match lane_* [$bterm getName]]} {
+  } elseif {[regexp {^(lane|scan_in|scan_out)} [$bterm getName]]} {
     set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     if {[$pin yMin] < [$spine_box yMin]} {
       set side south_bay

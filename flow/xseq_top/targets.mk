@@ -44,3 +44,26 @@ abstract-top-provisional: $(TOP_TILE_PLACED)
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# Floorplan, scan and Vt rules of the placed top, in the flow's environment so that they
+# see its settings
+.PHONY: check-top-floorplan ci-top-bad
+TOP_LOGS = $(TOP_WORK)/logs/asap7/xseq_top/base
+
+check-top-floorplan:
+	$(TOP_FLOW) run RUN_SCRIPT=flow/checks/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan
+
+# The check on a placed top broken on purpose must fail, and on every item that was broken,
+# because the chain length item fails on the real top too.
+TOP_BAD_ODB = $(abspath $(TOP_WORK))/bad/3_place_bad.odb
+TOP_BAD_ITEMS = partitions channels SRAMs "keep-out: bays and channel" "pin sides" "pin positions" \
+  "top scan chains" "scan flops" "clock gate test enables" "Vt mix"
+ci-top-bad:
+	mkdir -p $(TOP_WORK)/bad
+	$(TOP_FLOW) run RUN_SCRIPT=tests/cases/top_bad_placed.tcl RUN_LOG_NAME_STEM=bad_placed \
+	  TOP_BAD_ODB=$(TOP_BAD_ODB)
+	! $(TOP_FLOW) run RUN_SCRIPT=flow/checks/check_top_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_top_floorplan_bad TOP_CHECK_ODB=$(TOP_BAD_ODB)
+	for name in $(TOP_BAD_ITEMS); do \
+	  grep -q "^FAIL $$name " $(TOP_LOGS)/check_top_floorplan_bad.log || { echo "passed on the bad top: $$name"; exit 1; }; \
+	done

@@ -4,11 +4,11 @@ module scan_shift_top_tb;
 
   logic        clk;
   logic        rst_n;
-  logic [67:0] scan_in;
-  logic [67:0] scan_out;
+  logic [68:0] scan_in;
+  logic [68:0] scan_out;
   logic        trst_n;
 
-  scan_shift_driver #(.CHAINS(68)) u_driver (
+  scan_shift_driver #(.CHAINS(69)) u_driver (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_in  (scan_in),

@@ -15,7 +15,7 @@ module xseq_top_xprop;
   logic trst_n;
   logic scan_en;
   logic test_mode;
-  logic [67:0] scan_in;
+  logic [68:0] scan_in;
 
   wire [31:0] bank_req_valid;
   wire [447:0] bank_req_addr;
@@ -26,7 +26,7 @@ module xseq_top_xprop;
   wire sync_done;
   wire status_error;
   wire tdo;
-  wire [67:0] scan_out;
+  wire [68:0] scan_out;
 
   int reset_cycles;
   int errors;

@@ -34,11 +34,11 @@ sign-off check that needs a routed database is open.
 | partition placed setup slack at SS, 5% OCV | no worse than -44 ps | -25.2 ps (TNS -85.9 ps) | tile-place-rows20 |
 | SLVT share of partition cells | at most 25% | 12.1% | tile-place-rows20 |
 | scan chains of the partition | at most 600 flops | 8 chains of 447 or 448, every flop on a chain | tile-place-rows20, scan shift simulation |
-| scan shift through every chain | every chain shifts | 8 of 8 partition chains, 68 of 68 top chains | `scripts/scan_shift/run.sh` |
+| scan shift through every chain | every chain shifts | 8 of 8 partition chains, 69 of 69 top chains | `scripts/scan_shift/run.sh` |
 | top drop at peak, early estimate | 2.0% per rail | VDD 1.071% at `u_tile2`, VSS 1.059% at `u_tile4` (estimated power) | top_reset_copies |
 | partition drop at peak, early estimate | 0.4% per rail | 0.40% (estimated activity) | tile-grid-ir |
-| top placed setup slack at SS, 5% OCV | 0 | -68.4 ps on 9 endpoints with scan, not repaired (-42.6 ps before scan) | top_scan, top_reset_copies |
-| scan chains of the top's own logic | at most 600 flops | 4 chains of 608 or 609, listed in `signoff/pending` | top_scan |
+| top placed setup slack at SS, 5% OCV | 0 | no failing endpoint, worst +54.4 ps, with scan and the partition scan ports beside their partitions (-68.4 ps on 9 endpoints before) | top_scan5, top_scan |
+| scan chains of the top's own logic | at most 600 flops | 5 chains of 487 | top_scan5 |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff --only mutants` |
 | mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff --only mutants` |
 | coverage, lines and branches | 90% each | partition 93.3% and 100%, top 96.4% and 99.3% | `signoff --only coverage` |
