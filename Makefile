@@ -115,5 +115,4 @@ ci:
 	scripts/ci.sh
 
 signoff:
-	@echo "signoff: the sign-off of both levels is not assembled yet" >&2
-	@exit 1
+	scripts/signoff.sh

@@ -301,7 +301,9 @@ tile a member with no program, and a COMMIT in that cycle makes its tile a
 non-member that waits for the exchange to end.
 
 Every accepted program word, COMMIT and BIST start at the ingress or core in
-port cycle c raises ``desc_flush`` of the tiles it affects in cycle c+2. A
+port cycle c raises ``desc_flush`` of the tiles it affects in cycle c+2. For a
+BIST start accepted in core cycle a, c is a-1, the port cycle whose
+``ingress_valid`` the acceptance reads, so the flush comes in cycle a+1. A
 COMMIT flushes its tile and restarts its program from descriptor 0, also when
 the tile was already loaded.
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Checks of every landing: sign-off groups that need no layout, the partition's flow
-# through global placement with its checks, early sign-off of both levels, and the
-# project's own checks, each also seen to fail on a bad input.
+# Checks of every landing: sign-off groups that need no layout, the flow of both levels
+# through placement with their checks, early sign-off of both levels, and the project's
+# own checks, each also seen to fail on a bad input.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,10 +36,10 @@ fails() {
 jobs=${CI_JOBS:-8}
 
 # sign-off groups that need only the sources
-step "signoff xseq_tile: lock, design, bench, mutants" \
-  signoff run signoff/xseq_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile -j "$jobs"
-step "signoff xseq_top: lock, design, bench, mutants" \
-  signoff run signoff/xseq_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j "$jobs"
+step "signoff xseq_tile: lock, design, bench, coverage, mutants" \
+  signoff run signoff/xseq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j "$jobs"
+step "signoff xseq_top: lock, design, bench, coverage, mutants" \
+  signoff run signoff/xseq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j "$jobs"
 
 # four-state reset simulation
 step "four-state reset simulation" tests/xprop/run.sh
@@ -57,6 +57,15 @@ step "scan shift simulation fails on broken chains" scripts/scan_shift/run.sh --
 # partition views, then the top's synthesis on them
 step "xseq_tile abstract views" make --no-print-directory abstract-tile-placed
 step "xseq_top synthesis" make --no-print-directory synth-top
+
+# top flow through placement on the partition's placed views, with its checks
+top_placed=build/xseq_top/results/asap7/xseq_top/base/3_place.odb
+step "xseq_top flow through placement and its checks" \
+  bash -c "make --no-print-directory place-top && make --no-print-directory check-top-floorplan"
+step "xseq_top checks fail on bad inputs" make --no-print-directory ci-top-bad
+step "scan shift simulation of xseq_top" scripts/scan_shift/run.sh top "$top_placed" "$tile_placed"
+step "scan shift simulation of xseq_top fails on broken chains" \
+  scripts/scan_shift/run.sh --bad top "$top_placed" "$tile_placed"
 
 # early sign-off of both levels
 step "signoff --early xseq_tile" \

@@ -2,12 +2,17 @@
 #
 # Usage, in a session with the design linked, its parasitics and a propagated clock:
 #   source flow/lib/clock_report.tcl
-#   clock_report clk {rst_n scan_en} [list "partition u_tile3" {u_tile3/*}]
+#   clock_report clk {rst_n scan_en} [list "partition u_tile3" {u_tile3/*} "top" {!u_tile*}]
 # Port registers are those behind an input or ahead of an output, leaving out the
 # inputs that reach every register (reset, scan and test enables). Each line gives the
 # number of sinks and the earliest, mean and latest arrival of the rising edge at their
 # clock pins, the spread between earliest and latest, and the slowest rising slew. Arrivals are the late (max)
 # path at rising clock pins, in the session's time unit.
+
+# Lines go to this channel, stdout unless the caller sets another.
+if {![info exists ::clock_report_channel]} {
+  set ::clock_report_channel stdout
+}
 
 proc clock_report_stats {pins} {
   set times {}
@@ -34,11 +39,11 @@ proc clock_report_stats {pins} {
 proc clock_report_line {name pins} {
   set stats [clock_report_stats $pins]
   if {[llength $stats] == 0} {
-    puts [format "%-34s %6d  no arrival" $name [llength $pins]]
+    puts $::clock_report_channel [format "%-34s %6d  no arrival" $name [llength $pins]]
     return {}
   }
   lassign $stats count low mean high slew
-  puts [format "%-34s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $name $count $low $mean $high [expr {$high - $low}] $slew]
+  puts $::clock_report_channel [format "%-34s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $name $count $low $mean $high [expr {$high - $low}] $slew]
   return $stats
 }
 
@@ -99,13 +104,23 @@ proc clock_report {clock {ignored_ports {}} {extra_groups {}}} {
   set registers [all_registers -clock $clock -clock_pins]
   set gate_cells [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
   set gates [get_pins -quiet -of_objects $gate_cells -filter "direction == input && is_clock"]
-  set gated_names [clock_report_gated $gate_cells]
-  set port_names [clock_report_port_registers $clock $ignored_ports]
+
+  # Gated and port registers are found in the database, which a plain sta session lacks.
+  set with_database [expr {[info commands ::ord::get_db_block] ne ""}]
+  set gated_names {}
+  set port_names {}
+  if {$with_database} {
+    set gated_names [clock_report_gated $gate_cells]
+    set port_names [clock_report_port_registers $clock $ignored_ports]
+  }
 
   set gated {}
   set free {}
   set port_sinks {}
   foreach pin $registers {
+    if {!$with_database} {
+      break
+    }
     set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
     if {$name in $gated_names} {
       lappend gated $pin
@@ -117,16 +132,20 @@ proc clock_report {clock {ignored_ports {}} {extra_groups {}}} {
     }
   }
 
-  puts [format "%-34s %6s %8s %8s %8s %8s %8s" "clock $clock: sinks" count earliest mean latest spread slew]
+  puts $::clock_report_channel [format "%-34s %6s %8s %8s %8s %8s %8s" "clock $clock: sinks" count earliest mean latest spread slew]
   set all [clock_report_line "registers" $registers]
-  clock_report_line "  behind a clock gate" $gated
-  clock_report_line "  on the free tree" $free
-  clock_report_line "  port registers" $port_sinks
+  if {$with_database} {
+    clock_report_line "  behind a clock gate" $gated
+    clock_report_line "  on the free tree" $free
+    clock_report_line "  port registers" $port_sinks
+  }
   clock_report_line "clock gates (CLK)" $gates
   foreach {name pattern} $extra_groups {
     set pins {}
+    set negated [string match "!*" $pattern]
+    set pattern [string trimleft $pattern "!"]
     foreach pin $registers {
-      if {[string match $pattern [get_full_name $pin]]} {
+      if {[string match $pattern [get_full_name $pin]] != $negated} {
         lappend pins $pin
       }
     }

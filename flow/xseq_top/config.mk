@@ -6,7 +6,7 @@ export PLATFORM = asap7
 export FLOW_VARIANT ?= base
 
 # Runs repeat only with a fixed thread count.
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 TOP_DIR = flow/xseq_top
 

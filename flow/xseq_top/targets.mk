@@ -53,8 +53,7 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/xseq_top/base
 check-top-floorplan:
 	$(TOP_FLOW) run RUN_SCRIPT=flow/checks/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan
 
-# The check on a placed top broken on purpose must fail, and on every item that was broken,
-# because the chain length item fails on the real top too.
+# The check on a placed top broken on purpose must fail, and on every item that was broken.
 TOP_BAD_ODB = $(abspath $(TOP_WORK))/bad/3_place_bad.odb
 TOP_BAD_ITEMS = partitions channels SRAMs "keep-out: bays and channel" "pin sides" "pin positions" \
   "top scan chains" "scan flops" "clock gate test enables" "Vt mix"
@@ -67,3 +66,27 @@ ci-top-bad:
 	for name in $(TOP_BAD_ITEMS); do \
 	  grep -q "^FAIL $$name " $(TOP_LOGS)/check_top_floorplan_bad.log || { echo "passed on the bad top: $$name"; exit 1; }; \
 	done
+
+# Clock tree, routing and the final database with its GDS
+.PHONY: cts-top route-top final-top clock-report-top image-top-routed
+cts-top:
+	$(TOP_FLOW) cts
+
+route-top:
+	$(TOP_FLOW) route
+
+final-top:
+	$(TOP_FLOW) finish
+
+# Clock arrival by group of sinks and at each partition's clock pin, a corner a session
+TOP_CLOCK_STAGE ?= 4_1_cts
+clock-report-top:
+	for corner in slow fast; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/xseq_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CORNERS=$$corner CLOCK_REPORT_ODB=$(abspath $(TOP_RESULTS_DIR))/$(TOP_CLOCK_STAGE).odb \
+	    || exit 1; \
+	done
+
+image-top-routed: final-top
+	QT_QPA_PLATFORM=offscreen TOP_IMAGE_ODB=$(TOP_RESULTS_DIR)/6_final.odb \
+	  TOP_IMAGE=$(abspath doc/images/xseq_top_routed.png) $(TOP_OPENROAD) flow/xseq_top/image.tcl
