@@ -215,14 +215,26 @@ and FF corners with 5% OCV on cells and nets. The SRAM model has a typical view
 only (218 ps clock to output). Sign-off derates it by 10%, and every figure
 that rests on it is an estimate.
 
-The partition's clock pin is at mid-height on its east edge. Its tree is
-planned at 150 to 200 ps of insertion delay. The top's tree runs from ``clk``
-at the spine to the spine's registers, the SRAM clock pins and the eight
-partition clock pins. It is built to the partition's insertion delay, and
-every partition's port flops are then clocked at the top's mean register
-arrival. The port flops and the top's reference registers share only the clock
-root. Each unshared branch is 250 to 300 ps at SS, and the top keeps these
-branches short because their OCV comes out of the bank port budget.
+The partition's clock pin is at mid-height on its east edge. Its tree ends at
+the clock gates and the registers that no gate drives. Before the tree is
+built, each clock gate is copied until every copy clocks at most 16 registers
+that lie together, and each copy (an ICGx5) is placed among its registers and
+drives them directly. A gate then sits only its own delay, about 40 ps, ahead
+of the registers it clocks, which is all that its enable loses. The registers
+are clocked at about 166 ps at SS with a spread of 27 ps (run tile-cts-split).
+
+The top's registers, clock gates and SRAMs are on one tree from ``clk`` at the
+spine. The SRAMs' clock pins join the nearest leaf of the register tree once it
+is built. The eight partition clock pins, which stand in one column, get a
+balanced binary tree of their own along the column, with repeaters every
+80 um. Each partition's registers sit its insertion delay (the clock tree path
+of its timing view, 170 ps at SS) behind its pin, so the top's tree or the
+partitions' tree, whichever is earlier, gets buffers at the clock port until
+both meet. Every partition's port flops are then clocked at the top's mean
+register arrival. The partitions' branch and the top's reference registers share
+only the clock port, and the branch is longer than planned, because the tree
+has to reach the end partitions 480 um from the port. Its OCV comes out of the
+bank port budget and out of the hold margins of every path into a partition.
 
 Clock gates are ICG cells behind ``xseq_clock_gate``, with the test enable tied
 to ``scan_en``. They are inferred at the register groups of the walkers, the
@@ -432,13 +444,20 @@ clock OCV take 54 ps and the data derate about 40 ps. The partition keeps
 up to 300 um of buffered route from the spine through a routing bay to the
 farthest tile.
 
+The slot broadcast is the exception. ``slot_active`` decides every walker's
+next distance through 11 levels of logic, which took 275 ps in the first
+routed partition and missed its 300 ps share by 36 ps at sign-off. The top's
+slot timer reached the farthest partition with about 100 ps to spare in the
+placed top, so the partition keeps 350 ps of the slot inputs and the top 444 ps.
+
 ================================================= ======== ========= ==========
 ports                                             share    input     output
 ================================================= ======== ========= ==========
 ``bank_rsp_data``, ``bank_req_*``                 190 ps   671 ps    671 ps
 ``lane_*``                                        250 ps             611 ps
 ``desc_valid``, ``desc_data``, ``desc_flush``,    300 ps   561 ps
-``slot_count``, ``slot_active``, ``rst_n``
+``rst_n``
+``slot_count``, ``slot_active``                   350 ps   511 ps
 ``desc_ready``, ``tile_idle``, ``status_error``,  300 ps             561 ps
 ``underrun_count``, ``reject_count``
 ================================================= ======== ========= ==========
@@ -519,3 +538,12 @@ measure what it does not: utilization of the partition and of the spine, the
 Vt mix (SLVT at most 25% of cells), clock skew and insertion, flat timing
 across the hierarchy, scan shift through every chain, a four-state simulation
 after reset, and the floorplan and scan rules.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9d228b2, the last change under ``rtl/`` (the top's
+fifth scan chain). The clock trees, routing and the first sign-off runs of both
+levels were made on it. From here on an RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit message, and CI checks
+coverage at both levels together with the bench and the mutants.

@@ -37,6 +37,12 @@ name = ["lane_*"]
 modes = ["func"]
 output_ns = [0.0, 0.611]
 
+# The slot broadcast takes 350 ps inside the partition and leaves the top 444 ps.
+[[timing.port]]
+name = ["slot_count*", "slot_active"]
+modes = ["func"]
+input_ns = [0.0, 0.511]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -44,6 +50,14 @@ input_ns = [0.0, 5.973]
 output_ns = [0.0, 5.973]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Descriptor bits 127:118 are reserved (Ezhou-XSEQ interface, section Descriptor)
+# and never stored. The partition's reset is synchronous, and the bypass that
+# test_mode selects sits in the top's reset synchronizer, so the port is not read here.
+[[allow]]
+what = "unread_input"
+names = ["desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]", "test_mode"]
+reason = "reserved descriptor bits 127:118, and test_mode, which only the top's reset synchronizer reads"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -101,7 +101,13 @@ proc clock_report_port_registers {clock ignored} {
 }
 
 proc clock_report {clock {ignored_ports {}} {extra_groups {}}} {
-  set registers [all_registers -clock $clock -clock_pins]
+  # standard cells only: a macro's clock pin is where its own tree starts
+  set registers {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match "*_ASAP7_75t_*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
   set gate_cells [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
   set gates [get_pins -quiet -of_objects $gate_cells -filter "direction == input && is_clock"]
 

@@ -76,13 +76,16 @@ export PRE_CTS_TCL = $(TILE_DIR)/pre_clock.tcl
 # The tree ends at the clock gates and the free registers, and each gate drives its
 # registers directly, so gates are split to 16 registers in one place on an x5 cell.
 # That keeps the gated clock pins' slew within sign-off's 60 ps at typical.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -repair_clock_nets -clk_nets clk
 export TILE_CLOCK_GATE_SINKS = 16
 export TILE_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export POST_CTS_TCL = $(TILE_DIR)/clock.tcl
 export TILE_SDC_FILE = $(TILE_DIR)/flow.sdc
 # Hold inside a partition reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+# Extracted slew came out up to 10% over the estimates that repair worked from.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # Stage inputs that ORFS does not track
 # A stage reruns when one of its scripts or settings changes. Each stage's settings
@@ -96,7 +99,8 @@ $(call keep_settings,synth,$(VERILOG_FILES) $(SYNTH_HDL_FRONTEND) $(ABC_CLOCK_PE
   $(CORNER) $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(DONT_USE_CELLS))
 $(call keep_settings,floorplan,$(DIE_AREA) $(CORE_AREA) $(TILE_M5_STRAP) $(TILE_M6_STRAP) \
   $(TILE_M7_STRAP) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER))
-$(call keep_settings,cts,$(CTS_ARGS) $(TILE_CLOCK_GATE_SINKS) $(TILE_CLOCK_GATE_CELL))
+$(call keep_settings,cts,$(CTS_ARGS) $(TILE_CLOCK_GATE_SINKS) $(TILE_CLOCK_GATE_CELL) \
+  $(SLEW_MARGIN) $(CAP_MARGIN))
 $(call keep_settings,place,$(PLACE_DENSITY) $(TILE_SCAN_CHAINS) $(TILE_SCAN_MAX_LENGTH) \
   $(TILE_SYNC_FIRST_STAGE))
 

@@ -7,5 +7,9 @@ set_wire_rc -clock -layer M5
 
 source flow/lib/clock_gates.tcl
 split_clock_gates $::env(TILE_CLOCK_GATE_SINKS) $::env(TILE_CLOCK_GATE_CELL)
+
+# The copies load the enable and scan enable nets further.
+estimate_parasitics -placement
+repair_design_helper
 detailed_placement
 check_placement -verbose

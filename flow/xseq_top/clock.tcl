@@ -1,8 +1,12 @@
-# After the clock tree: SRAMs on the register tree, port budgets against the tree's mean
-# arrival, then repair
+# After the clock tree: SRAMs on the register tree, the partitions' own tree balanced to
+# the top's registers, port budgets against the tree's mean arrival, then repair
 
-# Each SRAM's clock pin joins the net of the nearest leaf buffer of the register tree.
 set block [ord::get_db_block]
+set port_net [[$block findBTerm clk] getNet]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+# SRAMs
+# Each SRAM's clock pin joins the net of the nearest leaf buffer of the register tree.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match "clkbuf_leaf_*" [$inst getName]]} continue
@@ -27,6 +31,157 @@ foreach pin [$waiting getITerms] {
   utl::info FLW 950 "[[$pin getInst] getName] clocked from [$nearest getName], [ord::dbu_to_microns $distance] um away."
 }
 odb::dbNet_destroy $waiting
+
+# partitions
+# The partitions' clock pins sit in one column, so their tree is a balanced binary
+# tree of buffers along the column, a node midway between its two halves, and edges
+# longer than 80 um get evenly spaced repeaters. Its root is at the clock port.
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "xseq_tile"} continue
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  lappend tile_pins [list $pin $x $y]
+}
+set tile_pins [lsort -integer -index 2 $tile_pins]
+# ORFS sources this file inside a procedure, so what the procedures share is global.
+set ::block $block
+set ::buffer_master $buffer_master
+set ::trunk_x [expr {[lindex $tile_pins 0 1] + [ord::microns_to_dbu 2.0]}]
+set ::repeater_length [ord::microns_to_dbu 80.0]
+set ::tile_buffers 0
+
+proc tile_buffer {x y} {
+  global block buffer_master tile_buffers
+  set inst [odb::dbInst_create $block $buffer_master clkbuf_tile_$tile_buffers]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_tile_$tile_buffers]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  incr tile_buffers
+  return $inst
+}
+
+# Repeaters from a driver's output net toward a point, returning the net at the point
+proc tile_edge {net from_x from_y to_x to_y} {
+  global repeater_length
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {($length + $repeater_length - 1) / $repeater_length - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / ($count + 1)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $step / ($count + 1)}]
+    set repeater [tile_buffer $x $y]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+  }
+  return $net
+}
+
+# A node drives its two halves, or the partition's pin at a leaf.
+proc tile_node {net x y pins} {
+  global trunk_x
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] pin pin_x pin_y
+    set net [tile_edge $net $x $y $pin_x $pin_y]
+    $pin disconnect
+    $pin connect $net
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    set part_y [expr {([lindex $part 0 2] + [lindex $part end 2]) / 2}]
+    set edge_net [tile_edge $net $x $y $trunk_x $part_y]
+    set node [tile_buffer $trunk_x $part_y]
+    [$node findITerm A] connect $edge_net
+    tile_node [[$node findITerm Y] getNet] $trunk_x $part_y $part
+  }
+}
+
+lassign [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] port_box
+set port_x [expr {[$port_box xMin] - [ord::microns_to_dbu 3.0]}]
+set port_y [$port_box yMin]
+set tile_root [tile_buffer $port_x $port_y]
+[$tile_root findITerm A] connect $port_net
+set tile_net [[$tile_root findITerm Y] getNet]
+tile_node $tile_net $port_x $port_y $tile_pins
+odb::dbNet_destroy [$block findNet tile_clk_waiting]
+detailed_placement
+utl::info FLW 954 "Built the partitions' clock tree of $::tile_buffers buffers."
+
+# Balance
+# The partitions' registers sit their own insertion delay (the view's clock tree path)
+# behind their clock pins. The earlier side, the top's registers or the partitions,
+# gets buffers between the clock port and its tree until both meet.
+proc tile_insertion {} {
+  set file [open $::env(TOP_TILE_SLOW_LIB)]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    utl::error FLW 951 "No max_clock_tree_path on the partition's clock pin in $::env(TOP_TILE_SLOW_LIB)."
+  }
+  return $value
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc clock_gap {} {
+  estimate_parasitics -placement
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {xseq_tile fakeram_256x64}} {
+      lappend registers $pin
+    }
+  }
+  set top [mean_arrival $registers]
+  set tiles [expr {[mean_arrival [get_pins u_tile*/clk]] + [tile_insertion]}]
+  return [list $top $tiles]
+}
+
+# A buffer between a net and all its loads but the ones kept
+proc delay_stage {net keep index} {
+  set block [ord::get_db_block]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_balance_$index]
+  set next [odb::dbNet_create $block clk_balance_$index]
+  $next setSigType CLOCK
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT" || [[$pin getInst] getName] in $keep} continue
+    $pin disconnect
+    $pin connect $next
+  }
+  [$stage findITerm A] connect $net
+  [$stage findITerm Y] connect $next
+  return $stage
+}
+
+set_propagated_clock [all_clocks]
+lassign [clock_gap] top tiles
+utl::info FLW 952 [format "Top registers at %.1f ps, partition registers at %.1f ps before balancing." $top $tiles]
+set side_net $port_net
+set keep [expr {$top < $tiles ? [$tile_root getName] : [list]}]
+if {$top >= $tiles} {
+  set side_net $tile_net
+}
+set stage_x $port_x
+set early [expr {$top < $tiles}]
+for {set index 0} {$index < 16 && ($top < $tiles) == $early && abs($tiles - $top) > 8.0} {incr index} {
+  set stage [delay_stage $side_net $keep $index]
+  set stage_x [expr {$stage_x - [ord::microns_to_dbu 1.0]}]
+  $stage setLocation $stage_x $port_y
+  $stage setPlacementStatus PLACED
+  set side_net [[$stage findITerm Y] getNet]
+  set keep {}
+  lassign [clock_gap] top tiles
+}
+detailed_placement
+lassign [clock_gap] top tiles
+utl::info FLW 953 [format "Top registers at %.1f ps, partition registers at %.1f ps after $index balancing stages." $top $tiles]
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)

@@ -17,7 +17,7 @@ TOP_DIR = flow/xseq_top
 TOP_TILE_VIEWS = build/xseq_tile/results/asap7/xseq_tile/base
 TOP_TILE_PROVISIONAL = build/xseq_top/abstract
 TOP_TILE_LEF ?= $(firstword $(wildcard $(TOP_TILE_VIEWS)/xseq_tile.lef) $(TOP_TILE_PROVISIONAL)/xseq_tile.lef)
-TOP_TILE_SLOW_LIB ?= $(firstword $(wildcard $(TOP_TILE_VIEWS)/xseq_tile_slow.lib) $(wildcard $(TOP_TILE_PROVISIONAL)/xseq_tile_slow.lib))
+export TOP_TILE_SLOW_LIB ?= $(firstword $(wildcard $(TOP_TILE_VIEWS)/xseq_tile_slow.lib) $(wildcard $(TOP_TILE_PROVISIONAL)/xseq_tile_slow.lib))
 TOP_TILE_FAST_LIB ?= $(firstword $(wildcard $(TOP_TILE_VIEWS)/xseq_tile_fast.lib) $(TOP_TILE_SLOW_LIB))
 TOP_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
@@ -110,7 +110,7 @@ top_keep = $(if $(1),$(shell mkdir -p $(TOP_SETTINGS))$(if $(call top_same,$(str
 $(call top_keep,synth,$(VERILOG_FILES) $(SYNTH_BLACKBOXES) $(ABC_CLOCK_PERIOD_IN_PS) $(CORNER) \
   $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(DONT_USE_CELLS))
 $(call top_keep,floorplan,$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(MACRO_ROWS_HALO_X) \
-  $(MACRO_ROWS_HALO_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CORNERS))
+  $(MACRO_ROWS_HALO_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(call top_keep,cts,$(CTS_ARGS) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL))
 $(call top_keep,place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(DONT_BUFFER_PORTS) \
   $(TOP_SCAN_CHAINS) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_MAX_LENGTH) $(TOP_SCAN_SYNC_FIRST_STAGE))

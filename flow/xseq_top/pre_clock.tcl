@@ -9,13 +9,22 @@ source flow/lib/clock_gates.tcl
 split_clock_gates $::env(TOP_CLOCK_GATE_SINKS) $::env(TOP_CLOCK_GATE_CELL)
 detailed_placement
 
-# The tree builder puts SRAMs on the partitions' macro tree, which clocks them far from
-# the registers they talk to. Their clock pins wait on a net of their own and join the
-# register tree after it is built (clock.tcl).
+# The tree builder puts SRAMs and partitions on one macro tree, which clocks the SRAMs
+# far from the registers they talk to and the partitions' registers far from the top's.
+# Their clock pins wait on nets of their own: the SRAMs join the register tree and the
+# partitions get a tree of their own once the register tree is built (clock.tcl).
 set block [ord::get_db_block]
-set waiting [odb::dbNet_create $block sram_clk_waiting]
+set sram_waiting [odb::dbNet_create $block sram_clk_waiting]
+set tile_waiting [odb::dbNet_create $block tile_clk_waiting]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x64"} {
+    set waiting $sram_waiting
+  } elseif {$master eq "xseq_tile"} {
+    set waiting $tile_waiting
+  } else {
+    continue
+  }
   set pin [$inst findITerm clk]
   $pin disconnect
   $pin connect $waiting
