@@ -19,7 +19,8 @@ sdc = ["flow/xseq_tile/shift.sdc"]
 # budgets): the bank port leaves about 190 ps inside the partition, the lanes
 # about 277 ps, and the links to the top's flops share the cycle with its channel.
 [[timing.port]]
-name = ["*"]
+name = ["desc_*", "tile_idle", "status_error", "underrun_count*", "reject_count*",
+        "scan_in*", "scan_out*", "scan_en", "test_mode", "bank_*", "lane_*", "clk"]
 modes = ["func"]
 input_ns = [0.0, 0.561]
 output_ns = [0.0, 0.561]
@@ -37,11 +38,14 @@ name = ["lane_*"]
 modes = ["func"]
 output_ns = [0.0, 0.611]
 
-# The slot broadcast takes 350 ps inside the partition and leaves the top 444 ps.
+# The slot broadcast and the reset take 350 ps inside the partition and leave the
+# top 444 ps.
 [[timing.port]]
-name = ["slot_count*", "slot_active"]
+name = ["slot_count*", "slot_active", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.511]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[timing.port]]
 name = ["*"]

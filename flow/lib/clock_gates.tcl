@@ -96,3 +96,40 @@ proc split_clock_gates {limit master_name} {
   }
   utl::info FLW 941 "Split [llength $gates] clock gates into [expr {[llength $gates] + $copies}] of at most $limit registers each, on $master_name."
 }
+
+# Registers that the tree builder left on a branch net among its buffers get a buffer
+# of their own, so that their clock slew is that of a leaf.
+proc buffer_branch_registers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set sink [[$iterm getInst] getMaster]
+      if {[string match "BUF*" [$sink getName]] || [string match "ICG*" [$sink getName]]} {
+        incr buffers
+      } elseif {[$sink isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers == 0} continue
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block $master "clkbuf_branch_$moved"]
+      set leaf [odb::dbNet_create $block "clknet_branch_$moved"]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::info FLW 942 "Gave $moved registers on branch nets a leaf buffer of their own."
+}

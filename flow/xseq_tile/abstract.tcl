@@ -14,4 +14,11 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/xseq_tile_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/xseq_tile.lef
+# The top's floorplan follows the LEF, so an unchanged LEF keeps its file and date.
+set lef $::env(RESULTS_DIR)/xseq_tile.lef
+write_abstract_lef -bloat_occupied_layers $lef.new
+if {[file exists $lef] && [exec cat $lef] eq [exec cat $lef.new]} {
+  file delete $lef.new
+} else {
+  file rename -force $lef.new $lef
+}

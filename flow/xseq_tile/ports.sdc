@@ -41,16 +41,17 @@ set_output_delay {*}$outside -min 0 [get_ports lane_*]
 # The partition keeps 300 and leaves the top 494 for clock to output, a port buffer and
 # up to 300 um of buffered channel from the spine to the farthest tile.
 set link_budget 300
-set link_inputs [get_ports {desc_valid desc_data* desc_flush rst_n}]
+set link_inputs [get_ports {desc_valid desc_data* desc_flush}]
 set link_outputs [get_ports {desc_ready tile_idle status_error underrun_count* reject_count*}]
 set_input_delay {*}$outside -max [expr {$period - $setup_uncertainty - $link_budget}] $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 
 # The slot broadcast decides every walker's next distance, 11 levels deep, and the
-# top's slot timer reaches the farthest partition with about 100 ps to spare. The
-# partition keeps 350 of these and leaves the top 444.
+# reset reaches every register and clock gate enable through a buffer tree of about
+# 100 ps. The top reaches the farthest partition's slot and reset pins with 50 to
+# 100 ps to spare, so the partition keeps 350 of these and leaves the top 444.
 set slot_budget 350
-set slot_inputs [get_ports {slot_count* slot_active}]
+set slot_inputs [get_ports {slot_count* slot_active rst_n}]
 set_input_delay {*}$outside -max [expr {$period - $setup_uncertainty - $slot_budget}] $slot_inputs
 set_input_delay {*}$outside -min 0 $slot_inputs
 set_output_delay {*}$outside -max [expr {$period - $setup_uncertainty - $link_budget}] $link_outputs

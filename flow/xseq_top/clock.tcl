@@ -186,6 +186,11 @@ utl::info FLW 953 [format "Top registers at %.1f ps, partition registers at %.1f
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
+
+# Every path into a partition needs about 60 ps of hold delay, because the two trees
+# share only the clock port. The platform bars the hold buffers (HB*xp67), which give
+# that in one cell where BUFx2 needs three.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -7,8 +7,10 @@ read_db $::env(CLOCK_REPORT_ODB)
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-  read_spef $::env(CLOCK_REPORT_SPEF)
+# extracted parasitics where the stage has them, else estimates from placement
+set spef [file rootname $::env(CLOCK_REPORT_ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
 } else {
   source $::env(LAYER_PARASITICS_FILE)
   set_wire_rc -clock -layer M5

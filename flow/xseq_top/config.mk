@@ -96,7 +96,16 @@ export TOP_CLOCK_GATE_SINKS = 16
 export TOP_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export TOP_SDC_FILE = $(TOP_DIR)/func.sdc
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+# Extracted slew came out up to 10% over the estimates that repair worked from.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
+# routing
+# Global routing leaves about 60 gcell edges over, mostly M6 at SRAM 1's pin edge in the
+# spine's middle, where the rest of the die is at 14%. The detailed router takes them.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Stage inputs that ORFS does not track
 # A stage reruns when one of its scripts, views or settings changes. Each stage's
@@ -112,7 +121,8 @@ $(call top_keep,synth,$(VERILOG_FILES) $(SYNTH_BLACKBOXES) $(ABC_CLOCK_PERIOD_IN
 $(call top_keep,floorplan,$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(MACRO_ROWS_HALO_X) \
   $(MACRO_ROWS_HALO_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(call top_keep,cts,$(CTS_ARGS) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL))
-$(call top_keep,place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(DONT_BUFFER_PORTS) \
+$(call top_keep,route,$(GLOBAL_ROUTE_ARGS))
+$(call top_keep,place,$(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(DONT_BUFFER_PORTS) \
   $(TOP_SCAN_CHAINS) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_MAX_LENGTH) $(TOP_SCAN_SYNC_FIRST_STAGE))
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TOP_SETTINGS)/synth
@@ -124,6 +134,7 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_DIR)/bumps.tcl
 $(TOP_RESULTS)/3_1_place_gp_skip_io.odb: $(TOP_SETTINGS)/place
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_DIR)/place.tcl $(TOP_DIR)/scan.tcl flow/lib/scan.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_DIR)/place_legalize.tcl $(TOP_DIR)/place_release.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_DIR)/pre_route.tcl $(TOP_SETTINGS)/route
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_SETTINGS)/cts $(TOP_DIR)/pre_clock.tcl $(TOP_DIR)/clock.tcl \
   flow/lib/clock_gates.tcl
 
