@@ -2,11 +2,12 @@ Run records
 ===========
 
 These are the runs of the partition ``xseq_tile`` with ORFS on ASAP7, at 8 threads.
-Setup is at SS with 5% OCV and 27 ps uncertainty on placement parasitics and ideal
-clocks, and hold is at FF. The tree has been built once as a trial and nothing has
-been routed yet, so the overflow is the global placer's congestion estimate and
-there is no DRC count of a routed design. Cells are logic cells, taps and fill
-aside.
+Setup is at SS with 5% OCV and 27 ps uncertainty, and hold is at FF. Up to
+tile-cts-trial the figures are the flow's, on placement parasitics and ideal clocks,
+and the overflow is the global placer's congestion estimate. The routed runs
+(tile-route-*) give sign-off's slack on the extracted final database, global
+routing's overflow and the detailed router's violation count; tile-route-first's TNS
+is the flow's. Cells are logic cells, taps and fill aside.
 
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 run               stage reached WNS (ps) TNS (ps) hold (ps) overflow       DRC   area (um2)  cells
@@ -19,6 +20,11 @@ tile-place-rows20 placement     -25.2    -85.9    +3.2      1.25, 22 tiles      
 tile-grid-ir      placement                                                      3,884       26,163
 tile-cts-trial    clock tree    -71.1    -9,105   -53.5                          4,115
 tile-checks-fail  checks only
+tile-route-first  GDS           -35.7    -267     +4.3      0              0     4,126       
+tile-route-r2     GDS           -14.3                                      0                 
+tile-route-r3     GDS           -11.7             +3.2      0              0     4,141       22,843
+tile-route-r4     GDS           -6.2     -12.0    +0.7      0              0     4,115       22,843
+tile-route-r5     GDS           +3.7     0        +4.0      0              0     4,121       22,843
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 The first two placements are at 16 rows and the others at 20. From an empty build

@@ -37,15 +37,21 @@ step "signoff xseq_tile" signoff run signoff/xseq_tile.toml --out build/signoff/
 step "signoff xseq_top" signoff run signoff/xseq_top.toml --out build/signoff/xseq_top -j "$jobs"
 
 # the project's own checks on the final databases
-step "xseq_tile floorplan and scan check" \
-  make --no-print-directory check-tile-floorplan TILE_CHECK_ODB="$(realpath "$tile_final")"
-step "xseq_top floorplan and scan check" \
-  make --no-print-directory check-top-floorplan TOP_CHECK_ODB="$(realpath "$top_final")"
+# The utilization targets bind the placed databases; the final ones are checked for
+# the rest and their utilization printed.
+step "xseq_tile floorplan and scan check, placed" make --no-print-directory check-tile-floorplan
+step "xseq_tile floorplan and scan check, final" \
+  make --no-print-directory check-tile-floorplan TILE_CHECK_ODB="$(realpath "$tile_final")" TILE_CHECK_LATER_STAGE=1
+step "xseq_top floorplan and scan check, placed" make --no-print-directory check-top-floorplan
+step "xseq_top floorplan and scan check, final" \
+  make --no-print-directory check-top-floorplan TOP_CHECK_ODB="$(realpath "$top_final")" TOP_CHECK_LATER_STAGE=1
 step "scan shift simulation of xseq_tile" scripts/scan_shift/run.sh tile "$tile_final"
 step "scan shift simulation of xseq_top" scripts/scan_shift/run.sh top "$top_final" "$tile_final"
 step "four-state reset simulation" tests/xprop/run.sh
 step "clock trees of xseq_tile" make --no-print-directory clock-report-tile TILE_CLOCK_STAGE=6_final
 step "clock trees of xseq_top" make --no-print-directory clock-report-top TOP_CLOCK_STAGE=6_final
+step "drop per rail at the peak workload, both levels" scripts/ir_report/run.sh
+step "drop report fails on a bad input" scripts/ir_report/run.sh --bad
 step "flat timing across the hierarchy" scripts/flat_timing/run.sh \
   "$top_final" build/signoff/xseq_top/parasitics "$tile_final" build/signoff/xseq_tile/parasitics
 

@@ -2,10 +2,14 @@ include = "signoff/xseq_tile.limits.toml"
 design = "designs/xseq_tile.json"
 patience = 3
 
+# The flow variant whose results are judged: base, or a trial (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/xseq_tile/results/asap7/xseq_tile/base/1_2_yosys.v"
-odb = "build/xseq_tile/results/asap7/xseq_tile/base/6_final.odb"
-gds = "build/xseq_tile/results/asap7/xseq_tile/base/6_final.gds"
+synth = "build/xseq_tile/results/asap7/xseq_tile/$variant/1_2_yosys.v"
+odb = "build/xseq_tile/results/asap7/xseq_tile/$variant/6_final.odb"
+gds = "build/xseq_tile/results/asap7/xseq_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

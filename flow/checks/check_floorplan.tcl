@@ -35,9 +35,16 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-item utilization [expr {abs($utilization - 58.0) <= $tolerance}] \
-  [format "%.1f%% (58%% +- %.0f), %.0f um2 of cells in %.0f um2 of core" \
-    $utilization $tolerance $cell_area $core_area]
+# The target binds the placed database, from whose cell area the outline is set. On a
+# later stage (TILE_CHECK_LATER_STAGE = 1) the tree and hold buffers have been added,
+# and the figure is printed only; the release build checks its placed database too.
+set utilization_text [format "%.1f%% (58%% +- %.0f), %.0f um2 of cells in %.0f um2 of core" \
+  $utilization $tolerance $cell_area $core_area]
+if {[info exists ::env(TILE_CHECK_LATER_STAGE)] && $::env(TILE_CHECK_LATER_STAGE)} {
+  puts [format "%-4s %-28s %s" INFO utilization "$utilization_text, judged at placement"]
+} else {
+  item utilization [expr {abs($utilization - 58.0) <= $tolerance}] $utilization_text
+}
 
 # outline
 set die_ratio [expr {double([$die dy]) / [$die dx]}]

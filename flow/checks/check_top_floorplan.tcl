@@ -347,9 +347,16 @@ foreach inst $srams {
 set spine_area [expr {[microns [expr {[lindex $spine 2] - [lindex $spine 0]}]] * [microns [expr {[lindex $spine 3] - [lindex $spine 1]}]]}]
 set spine_utilization [expr {100.0 * ($spine_cells + $sram_area) / $spine_area}]
 set tolerance 2.0
-item "spine utilization" [expr {abs($spine_utilization - 54.0) <= $tolerance}] \
-  [format "%.1f%% (54%% +- %.0f), %.0f um2 of cells and %.0f um2 of SRAM in %.0f um2" \
-    $spine_utilization $tolerance $spine_cells $sram_area $spine_area]
+# The target binds the placed database, as the spine was sized from placed area. On a
+# later stage (TOP_CHECK_LATER_STAGE = 1) the figure is printed only; the release build
+# checks its placed database too.
+set spine_text [format "%.1f%% (54%% +- %.0f), %.0f um2 of cells and %.0f um2 of SRAM in %.0f um2" \
+  $spine_utilization $tolerance $spine_cells $sram_area $spine_area]
+if {[info exists ::env(TOP_CHECK_LATER_STAGE)] && $::env(TOP_CHECK_LATER_STAGE)} {
+  figure "spine utilization" "$spine_text, judged at placement"
+} else {
+  item "spine utilization" [expr {abs($spine_utilization - 54.0) <= $tolerance}] $spine_text
+}
 
 # The same cells over the rows left free beside the SRAMs, which the plan does not limit.
 set row_area 0.0

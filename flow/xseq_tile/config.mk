@@ -78,14 +78,27 @@ export PRE_CTS_TCL = $(TILE_DIR)/pre_clock.tcl
 # That keeps the gated clock pins' slew within sign-off's 60 ps at typical.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -repair_clock_nets -clk_nets clk
 export TILE_CLOCK_GATE_SINKS = 16
-export TILE_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+# SLVT gates: run r4 missed setup at a gate enable, and the SLVT gate's setup time at SS
+# is 39 ps against the LVT gate's 46 (run tile-route-r5).
+export TILE_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export POST_CTS_TCL = $(TILE_DIR)/clock.tcl
 export TILE_SDC_FILE = $(TILE_DIR)/flow.sdc
 # Hold inside a partition reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+# Run r3 ended 7.5 ps short in the flow and 11.7 ps at sign-off, on the reset's paths
+# to the prefetch clock gates, which are clocked ahead of their registers: every
+# repair aims 10 ps past zero.
+export SETUP_SLACK_MARGIN = 10
 # Extracted slew came out up to 10% over the estimates that repair worked from.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+
+# routing
+# After detailed routing, the capture registers of paths within the margin become SLVT,
+# which moves no wire (vt_swap.tcl).
+export PRE_FILLCELL_TCL = $(TILE_DIR)/vt_swap.tcl
+export TILE_VT_SWAP_MARGIN = 10
+export TILE_DIR_ABS = $(abspath $(TILE_DIR))
 
 # Stage inputs that ORFS does not track
 # A stage reruns when one of its scripts or settings changes. Each stage's settings
@@ -102,7 +115,7 @@ $(call keep_settings,floorplan,$(DIE_AREA) $(CORE_AREA) $(TILE_M5_STRAP) $(TILE_
 $(call keep_settings,cts,$(CTS_ARGS) $(TILE_CLOCK_GATE_SINKS) $(TILE_CLOCK_GATE_CELL) \
   $(SLEW_MARGIN) $(CAP_MARGIN))
 $(call keep_settings,place,$(PLACE_DENSITY) $(TILE_SCAN_CHAINS) $(TILE_SCAN_MAX_LENGTH) \
-  $(TILE_SYNC_FIRST_STAGE))
+  $(TILE_SYNC_FIRST_STAGE) $(SETUP_SLACK_MARGIN))
 
 $(TILE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TILE_SETTINGS)/synth
 $(TILE_RESULTS)/1_synth.odb: $(TILE_DIR)/ports.sdc
@@ -111,5 +124,8 @@ $(TILE_RESULTS)/3_1_place_gp_skip_io.odb: $(TILE_SETTINGS)/place
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_DIR)/global_place.tcl flow/lib/scan.tcl
 $(TILE_RESULTS)/3_4_place_resized.odb: $(TILE_DIR)/resize.tcl
 $(TILE_RESULTS)/3_5_place_dp.odb: $(TILE_DIR)/detail_place.tcl
+$(call keep_settings,vt_swap,$(TILE_VT_SWAP_MARGIN))
+$(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_SETTINGS)/vt_swap $(TILE_DIR)/vt_swap.tcl \
+  $(TILE_DIR)/vt_swap_select.tcl
 $(TILE_RESULTS)/4_1_cts.odb: $(TILE_SETTINGS)/cts $(TILE_DIR)/pre_clock.tcl $(TILE_DIR)/clock.tcl \
   flow/lib/clock_gates.tcl
