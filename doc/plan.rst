@@ -236,6 +236,19 @@ only the clock port, and the branch is longer than planned, because the tree
 has to reach the end partitions 480 um from the port. Its OCV comes out of the
 bank port budget and out of the hold margins of every path into a partition.
 
+The partitions' branch is mostly wire, whose delay changes little from SS to
+FF, while a buffer's delay nearly halves. Balancing buffers placed side by side
+at the port balanced SS only: at FF the partitions' registers came about 120 ps
+after the top's, and hold repair at the tree stage stopped at -29.8 ps on the
+bank responses and descriptor words into the partitions, with 248 buffers and
+a TNS of -40 ns. The balancing stages now drive wires as long as a stage of the
+partitions' branch, folded back and forth along the spine, until the gap is
+under 75 ps, and plain buffers close the rest. The partitions' registers still
+come after the top's at FF, so the top's registers are balanced to 10 ps after
+the partitions' at SS, which the bank responses' setup allows; balanced 5 ps the
+other way, hold repair stopped at -3.9 ps on them (runs top-clock-folded and
+top-route).
+
 Clock gates are ICG cells behind ``xseq_clock_gate``, with the test enable tied
 to ``scan_en``. They are inferred at the register groups of the walkers, the
 prefetch rows, the distributor and the BIST.

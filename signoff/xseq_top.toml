@@ -2,10 +2,14 @@ include = "signoff/xseq_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose results are judged: base, or a trial (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/xseq_top/results/asap7/xseq_top/base/1_2_yosys.v"
-odb = "build/xseq_top/results/asap7/xseq_top/base/6_final.odb"
-gds = "build/xseq_top/results/asap7/xseq_top/base/6_final.gds"
+synth = "build/xseq_top/results/asap7/xseq_top/$variant/1_2_yosys.v"
+odb = "build/xseq_top/results/asap7/xseq_top/$variant/6_final.odb"
+gds = "build/xseq_top/results/asap7/xseq_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -192,9 +192,11 @@ if {[llength $sram_pitches]} {
   if {$low <= 0 || $high - $low > $row_height + 0.001} {
     lappend sram_faults "pitches $sram_pitches"
   }
+  # The SRAMs stand on a grid of eight rows (2.16 um), which puts their pins on the M4
+  # tracks, so the column is centred to within that grid.
   set below [microns [expr {[[[lindex $srams 0] getBBox] yMin] - [lindex $spine 1]}]]
   set above [microns [expr {[lindex $spine 3] - [[[lindex $srams end] getBBox] yMax]}]]
-  if {abs($below - $above) > $row_height + 0.001} {
+  if {abs($below - $above) > 8 * $row_height + 0.001} {
     lappend sram_faults "off centre, $below um below and $above um above"
   }
   set spread [format "%.2f to %.2f" $low $high]

@@ -113,6 +113,12 @@ utl::info FLW 954 "Built the partitions' clock tree of $::tile_buffers buffers."
 # The partitions' registers sit their own insertion delay (the view's clock tree path)
 # behind their clock pins. The earlier side, the top's registers or the partitions,
 # gets buffers between the clock port and its tree until both meet.
+# The partitions' tree is mostly wire, whose delay hardly changes from the slow corner
+# to the fast one, while a buffer's delay nearly halves. Balancing buffers set side by
+# side balanced the slow corner only, and at the fast corner the partitions' registers
+# came about 120 ps after the top's, which no hold repair could make up. So each
+# balancing stage but the last ones drives a wire as long as a stage of the
+# partitions' tree: the stages fold back and forth along the spine.
 proc tile_insertion {} {
   set file [open $::env(TOP_TILE_SLOW_LIB)]
   set text [read $file]
@@ -163,25 +169,44 @@ proc delay_stage {net keep index} {
 set_propagated_clock [all_clocks]
 lassign [clock_gap] top tiles
 utl::info FLW 952 [format "Top registers at %.1f ps, partition registers at %.1f ps before balancing." $top $tiles]
+# The top's registers are balanced to TOP_CLOCK_LEAD ps after the partitions' at SS.
+# The partitions' branch keeps more of its delay at FF than the balancing stages do,
+# so the partitions' registers still come after the top's there, and each path into a
+# partition needs that much hold delay. Balanced 5 ps the other way, the tree stage's
+# hold repair stopped at -3.9 ps on bank responses, whose setup leaves no room for
+# more delay; balanced 13 ps this way, it met hold (runs top-route and
+# top-clock-folded).
+set lead $::env(TOP_CLOCK_LEAD)
 set side_net $port_net
-set keep [expr {$top < $tiles ? [$tile_root getName] : [list]}]
-if {$top >= $tiles} {
+set keep [expr {$top < $tiles + $lead ? [$tile_root getName] : [list]}]
+if {$top >= $tiles + $lead} {
   set side_net $tile_net
 }
-set stage_x $port_x
-set early [expr {$top < $tiles}]
-for {set index 0} {$index < 16 && ($top < $tiles) == $early && abs($tiles - $top) > 8.0} {incr index} {
+# Each new stage comes after the earlier ones, between them and the tree. While the
+# gap is more than about one and a half folded stages' delay (75 ps), each new stage
+# stands one repeater length (80 um) along the spine from the one before, alternately
+# away from the port and back; the last few stand beside the one before them.
+set fold [expr {min($::repeater_length, [[$block getCoreArea] yMax] - $port_y - [ord::microns_to_dbu 10.0])}]
+set stage_x [expr {$port_x - [ord::microns_to_dbu 1.0]}]
+set early [expr {$top < $tiles + $lead}]
+set folded 0
+for {set index 0} {$index < 16 && ($top < $tiles + $lead) == $early && abs($tiles + $lead - $top) > 8.0} {incr index} {
   set stage [delay_stage $side_net $keep $index]
-  set stage_x [expr {$stage_x - [ord::microns_to_dbu 1.0]}]
-  $stage setLocation $stage_x $port_y
-  $stage setPlacementStatus PLACED
   set side_net [[$stage findITerm Y] getNet]
   set keep {}
+  set wire_stage [expr {abs($tiles + $lead - $top) > 75.0}]
+  if {$wire_stage} {
+    incr folded
+  }
+  set y [expr {$folded % 2 ? $port_y + $fold : $port_y}]
+  $stage setLocation $stage_x $y
+  $stage setPlacementStatus PLACED
+  set stage_x [expr {$stage_x - [ord::microns_to_dbu 0.54]}]
   lassign [clock_gap] top tiles
 }
 detailed_placement
 lassign [clock_gap] top tiles
-utl::info FLW 953 [format "Top registers at %.1f ps, partition registers at %.1f ps after $index balancing stages." $top $tiles]
+utl::info FLW 953 [format "Top registers at %.1f ps, partition registers at %.1f ps after $index balancing stages, $folded of them folded." $top $tiles]
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)

@@ -22,6 +22,8 @@ TOP_TILE_FAST_LIB ?= $(firstword $(wildcard $(TOP_TILE_VIEWS)/xseq_tile_fast.lib
 TOP_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
 export ADDITIONAL_LIBS = $(TOP_SRAM_LIB)
+# The partition's layout goes into the top's GDS; the SRAM's is the platform's.
+export ADDITIONAL_GDS = $(TOP_TILE_VIEWS)/6_final.gds
 
 # corners
 # The SRAM has a typical view only, so both corners read it and the SDC derates it.
@@ -94,6 +96,8 @@ export PRE_CTS_TCL = $(TOP_DIR)/pre_clock.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk
 export TOP_CLOCK_GATE_SINKS = 16
 export TOP_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+# The top's registers are clocked this much after the partitions' at SS (clock.tcl).
+export TOP_CLOCK_LEAD = 10
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export TOP_SDC_FILE = $(TOP_DIR)/func.sdc
 export HOLD_SLACK_MARGIN = 5
@@ -102,8 +106,10 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # routing
-# Global routing leaves about 60 gcell edges over, mostly M6 at SRAM 1's pin edge in the
-# spine's middle, where the rest of the die is at 14%. The detailed router takes them.
+# With the upper layers at a 10% reserve, global routing left about 20 gcell edges over,
+# mostly M6 at SRAM 1's pin edge in the spine's middle, and the flow's incremental
+# routing then stopped or ran without end. With no reserve on M5 to M7 (pre_route.tcl)
+# it leaves none (run top-clock-folded).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
@@ -120,7 +126,7 @@ $(call top_keep,synth,$(VERILOG_FILES) $(SYNTH_BLACKBOXES) $(ABC_CLOCK_PERIOD_IN
   $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(DONT_USE_CELLS))
 $(call top_keep,floorplan,$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(MACRO_ROWS_HALO_X) \
   $(MACRO_ROWS_HALO_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-$(call top_keep,cts,$(CTS_ARGS) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL))
+$(call top_keep,cts,$(CTS_ARGS) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL) $(TOP_CLOCK_LEAD))
 $(call top_keep,route,$(GLOBAL_ROUTE_ARGS))
 $(call top_keep,place,$(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(DONT_BUFFER_PORTS) \
   $(TOP_SCAN_CHAINS) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_MAX_LENGTH) $(TOP_SCAN_SYNC_FIRST_STAGE))

@@ -35,9 +35,20 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set sram_gap [expr {($spine_height - 4 * $sram_height) / 4}]
 set sram_x [expr {floor(($spine_x1 - $sram_width) / $site_width) * $site_width}]
+# The SRAM's signal pins are 24 nm squares on M4, 48 nm above a multiple of 288 nm
+# from its origin, so they lie on the M4 tracks (48 nm pitch) only when the origin does.
+# Three SRAMs snapped to rows alone were off the tracks by 30 to 42 nm, and the detailed
+# router found no path to 17 of their pins (DRT-0255); the fourth, on the tracks, had
+# none (run top-clock-folded). So each SRAM's y is a multiple of 2.16 um, eight rows and
+# 45 M4 tracks.
+# The pitch is a multiple of that grid too, so the four stay evenly spaced, and the
+# column is centred on the spine to within the grid.
+set sram_grid [expr {8 * $row_height}]
+set sram_pitch [snap [expr {$sram_height + $sram_gap}] $sram_grid]
+set sram_y0 [snap [expr {$spine_y0 + ($spine_height - 3 * $sram_pitch - $sram_height) / 2}] $sram_grid]
 foreach entry [lsort -integer -index 0 $srams] {
   lassign $entry index inst
-  set y [snap [expr {$spine_y0 + $sram_gap / 2 + $index * ($sram_height + $sram_gap)}] $row_height]
+  set y [expr {$sram_y0 + $index * $sram_pitch}]
   $inst setOrient R0
   $inst setLocation [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM

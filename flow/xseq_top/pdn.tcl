@@ -41,7 +41,10 @@ add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 # the SRAMs, and the top's M6 and M7 straps stay off them.
 define_pdn_grid -macro -name sram -cells fakeram_256x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
+# The SRAMs reach the die's east edge, where the lane ports cross them on M6; a
+# fifteenth strap pair stood 0.1 um from those ports, and its via landings on M6 broke
+# the spacing rule with two of them (run top-route). Fourteen pairs end 1.1 um short.
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.3 \
-  -number_of_straps 15
+  -number_of_straps 14
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
