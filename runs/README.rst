@@ -5,7 +5,7 @@ These are the runs of the partition ``xseq_tile`` with ORFS on ASAP7, at 8 threa
 Setup is at SS with 5% OCV and 27 ps uncertainty, and hold is at FF. Up to
 tile-cts-trial the figures are the flow's, on placement parasitics and ideal clocks,
 and the overflow is the global placer's congestion estimate. The routed runs
-(tile-route-*) give sign-off's slack on the extracted final database, global
+(``tile-route-*``) give sign-off's slack on the extracted final database, global
 routing's overflow and the detailed router's violation count; tile-route-first's TNS
 is the flow's. Cells are logic cells, taps and fill aside.
 
@@ -45,6 +45,10 @@ top_reset_copies  placement     -42.6    -160.2                                 
 top_ir_early      placement                                                                  
 top_scan          placement     -68.4    -324.5                                  1,584       12,834
 top_scan5         placement     0        0        -11.1                          1,694       10,425
+top-clock-port    global route  +0.9     0        -29.8     17
+top-clock-folded  detail route  +2.8     0        +5.0      0              17
+top-route         GDS           -75.0                       0              2
+top-route-r2      detail route  +1.5     0        +5.0      0              29735
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 top_place is the first placement on the 16-row partition. top_reset_copies is the same
@@ -54,5 +58,9 @@ cells are the spine's standard cells; the spine is at 53.6% with the four SRAMs.
 top_scan adds the top's own scan chains (run record top_scan); its misses are the
 functional-mode paths from ``scan_in`` into the partitions and one reset copy. top_scan5
 gives the top a fifth chain and places each partition's scan ports beside it, and no
-setup endpoint fails. Its area and cells count the standard cells whose origin lies in
+setup endpoint fails. From top-clock-port on, the top is built on the routed
+partition's views; setup and hold are the tree stage's figures after its repair, on
+estimated wires (top-route's -75.0 ps is the flow's final report), overflow is
+global routing's, and DRC is the detailed router's count (unroutable pins for
+top-clock-folded, and the count after the first pass for top-route-r2). Its area and cells count the standard cells whose origin lies in
 the spine.

@@ -112,6 +112,8 @@ export CAP_MARGIN = 20
 # it leaves none (run top-clock-folded).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The repair after global routing is done ahead of it instead (pre_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Stage inputs that ORFS does not track
 # A stage reruns when one of its scripts, views or settings changes. Each stage's
@@ -127,7 +129,7 @@ $(call top_keep,synth,$(VERILOG_FILES) $(SYNTH_BLACKBOXES) $(ABC_CLOCK_PERIOD_IN
 $(call top_keep,floorplan,$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(MACRO_ROWS_HALO_X) \
   $(MACRO_ROWS_HALO_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(call top_keep,cts,$(CTS_ARGS) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL) $(TOP_CLOCK_LEAD))
-$(call top_keep,route,$(GLOBAL_ROUTE_ARGS))
+$(call top_keep,route,$(GLOBAL_ROUTE_ARGS) $(SKIP_INCREMENTAL_REPAIR))
 $(call top_keep,place,$(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(DONT_BUFFER_PORTS) \
   $(TOP_SCAN_CHAINS) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_MAX_LENGTH) $(TOP_SCAN_SYNC_FIRST_STAGE))
 

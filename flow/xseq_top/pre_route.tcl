@@ -6,10 +6,14 @@
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.0
 
-# Slew, capacitance and fanout repair on placement parasitics, ahead of the flow's own
-# repair after global routing: with a few gcell edges over around SRAM 1, the flow's
-# incremental global routing after its repair ran for over 20 minutes without an end,
-# twice (run top-clock-port). The repair here leaves that one less to do.
+# Slew, capacitance and fanout repair on placement parasitics, in place of the flow's
+# repair after global routing: its incremental global routing ran for over 20 minutes
+# without an end, three times (runs top-clock-port and top-route). Repeaters on every
+# wire over 150 or 250 um put 817 to 1,378 buffers in, and lifting the functional
+# mode's case analysis on scan_en and test_mode, so that their nets got buffer trees,
+# 202; either way global routing then left about 150 edges over at SRAM 1's pin edge.
+# So neither is done here, and the scan enable's net is left as the listed miss of
+# run top-route-r2.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design_helper
