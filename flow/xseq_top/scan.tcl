@@ -51,6 +51,10 @@ if {[llength [$block getRows]] == 0} {
   scan_stitch $chains [expr {max($length, $limit)}] $::env(TOP_SCAN_SYNC_FIRST_STAGE) \
     BUFx2_ASAP7_75t_R $::env(REPORTS_DIR)/scan_chains.txt $::env(TOP_SCAN_FIRST_PORT) \
     scan_column_order
+
+  # The test enables, which the flow's port buffering and repair skip, get trees of
+  # their own, from the places that global placement gave their sinks.
+  source flow/xseq_top/enable_tree.tcl
   estimate_parasitics -placement
 
 }
