@@ -38,3 +38,11 @@ buffers since its functional mode holds it at 0.
 
 Detailed routing started from no overflow and read 29,735 violations after its
 first pass (13 minutes at 8 threads), against 10,171 in run top-route.
+
+The same flow, rerun from an empty build folder on the rebuilt partition views,
+gave the same first pass (29,735) and then 22,795 and 22,523 violations after its
+first and second optimization passes (about 9 minutes each, with a second top run
+beside it), and was stopped there in favour of run top-route-r3. Routed once more
+from the tree stage of top-route-r3 without the repair ahead of global routing, the
+first pass read 29,382: that repair is not what makes the first pass three times
+top-route's.

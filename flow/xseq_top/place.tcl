@@ -20,6 +20,18 @@ foreach region [$block getRegions] {
   set group([$region getName]) [odb::dbGroup_create $region [$region getName]]
 }
 set spine_box [lindex [[$block findRegion spine] getBoundaries] 0]
+
+# The global placer counts only its own group's fixed cells inside a region, so without
+# the SRAMs in the spine's group it took their 2,809 um2 for free space, put cells on
+# them, and the legalizer piled those into the 10.6 um strip beside them: 130% in
+# places beside SRAM 1, where the detailed router then met 15,500 of its 23,400
+# violations (run top-route-r3). With the SRAMs in the group, the placer sees the
+# strip and the gaps between them as all there is.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    $group(spine) addInst $inst
+  }
+}
 set buffers 0
 foreach bterm [$block getBTerms] {
   set side spine
