@@ -393,6 +393,21 @@ measured partition the die is 91.584 by 962.496 um, the partitions stand at a
 pitch of 120 um with channels of 2.28 um, and the spine is at 53.6% (run
 top_reset_copies).
 
+Each cell is fenced into its region (spine, the two bays, the west channel) by a
+placement group. The SRAMs belong to the spine's group too: the global placer counts
+only a group's own fixed cells inside its region, and without them it placed cells
+on the SRAMs, which the legalizer then packed into the 10.6 um strip between the
+column and the SRAMs at up to 131% of its area, where detailed routing stalled at
+about 20,000 violations (runs top-route-r3 and top-route-r4).
+
+The test enables ``scan_en`` and ``test_mode`` are held constant in every mode
+that is timed, so the flow's port buffering and repair leave their nets alone.
+Each gets a tree of its own on the global placement: leaf buffers for groups of
+at most 20 sinks in order of height and one beside each partition's pin, leaves
+in stations of at most six within 40 um, and the stations' trunk buffers chained
+north and south of the port's buffer, so that no trunk wire is longer than a
+station's pitch.
+
 Timing budgets
 --------------
 

@@ -62,3 +62,33 @@ reason = "scan chains are stitched on the placed databases, and the RTL ties sca
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk and tck, and the asynchronous inputs (see func.sdc)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.snapshot_done", "u_tap.snapshot_request", "u_tap.start_ack", "u_tap.start_request", "u_tap.status_ack", "u_tap.status_flag"]
+reason = "one-bit request and acknowledge levels of the BIST start, the status snapshot and the BIST status, each into a two-flop xseq_sync of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.status_hold"]
+to = ["u_tap.status_tck"]
+reason = "the BIST status is held in clk while status_flag moves, and tck loads it only once the synchronized flag differs from status_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.snapshot"]
+to = ["u_tap.dr_shift"]
+reason = "the status snapshot is held in clk after snapshot_done moves, and the STATUS data register captures it only while the synchronized snapshot_done equals the request (snapshot_ready)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.sync_first", "u_reset_sync.sync_second"]
+reason = "the core reset asserts asynchronously and is released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the test access port asynchronously; the tester releases it with tms high, so the port stays in Test-Logic-Reset whichever tck edge the release meets"

@@ -710,7 +710,9 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match "SDFH*" $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+      } elseif {[string match "BUF*" $master] || [string match "INV*" $master] ||
+                [string match "HB*" $master]} {
+        # buffers, inverters and the hold buffers (HB*) that repair puts on shift paths
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} {
           lappend pending $next
