@@ -49,6 +49,9 @@ top-clock-port    global route  +0.9     0        -29.8     17
 top-clock-folded  detail route  +2.8     0        +5.0      0              17
 top-route         GDS           -75.0                       0              2
 top-route-r2      detail route  +1.5     0        +5.0      0              29735
+top-enables-free  global route                    455
+top-route-r3      detail route  +2.4     0        +5.0      0              30856
+top-route-r4      GDS           -141.3            -19.8     0              0     2,216
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 top_place is the first placement on the 16-row partition. top_reset_copies is the same
@@ -62,5 +65,9 @@ setup endpoint fails. From top-clock-port on, the top is built on the routed
 partition's views; setup and hold are the tree stage's figures after its repair, on
 estimated wires (top-route's -75.0 ps is the flow's final report), overflow is
 global routing's, and DRC is the detailed router's count (unroutable pins for
-top-clock-folded, and the count after the first pass for top-route-r2). Its area and cells count the standard cells whose origin lies in
-the spine.
+top-clock-folded, and the count after the first pass for top-route-r2 and
+top-route-r3). Its area and cells count the standard cells whose origin lies in
+the spine. top-enables-free was stopped at global routing (its hold column is the
+tree stage's count of hold buffers). top-route-r4, signed off, gives sign-off's slack on the
+extracted final database (setup at SS, hold at FF), the detailed router's final
+count, and sign-off's cell area of the top's own cells.

@@ -3,7 +3,8 @@
 # usage: run.sh TOP_ODB TOP_SPEF PARTITION_ODB PARTITION_SPEF [ss|ff ...]
 #        run.sh --no-spef TOP_ODB PARTITION_ODB [ss|ff ...]
 # A SPEF argument is a file used at both corners, or a folder holding slow.spef and fast.spef
-# (also under parasitics/, as a sign-off output folder has them) or 6_final.spef.
+# or SS.spef and FF.spef (also under parasitics/, as a sign-off output folder has them), or
+# 6_final.spef.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 cd "$here/../.."
@@ -48,14 +49,16 @@ for database in "$top_odb" "$partition_odb"; do
   [ -s "$database" ] || failed "missing database $database"
 done
 
-# SPEF of one corner: a file, or a folder with slow.spef/fast.spef or 6_final.spef
+# SPEF of one corner: a file, or a folder with slow.spef/fast.spef, sign-off's SS.spef/FF.spef
+# or 6_final.spef
 spef_for() {
-  local given=$1 name=$2
+  local given=$1 name=$2 tag=$3
   if [ -f "$given" ]; then
     echo "$given"
     return
   fi
-  for candidate in "$given/$name.spef" "$given/parasitics/$name.spef" "$given/6_final.spef"; do
+  for candidate in "$given/$name.spef" "$given/$tag.spef" "$given/parasitics/$name.spef" \
+      "$given/parasitics/$tag.spef" "$given/6_final.spef"; do
     if [ -s "$candidate" ]; then
       echo "$candidate"
       return
@@ -116,8 +119,8 @@ for corner in "${corners[@]}"; do
   corner_top_spef=""
   corner_partition_spef=""
   if [ "$with_spef" -eq 1 ]; then
-    corner_top_spef=$(spef_for "$top_spef" $spef_name)
-    corner_partition_spef=$(spef_for "$partition_spef" $spef_name)
+    corner_top_spef=$(spef_for "$top_spef" $spef_name $tag)
+    corner_partition_spef=$(spef_for "$partition_spef" $spef_name $tag)
     [ -n "$corner_top_spef" ] || failed "no $spef_name SPEF of the top in $top_spef"
     [ -n "$corner_partition_spef" ] || failed "no $spef_name SPEF of the partition in $partition_spef"
     corner_top_spef=$(realpath "$corner_top_spef")
