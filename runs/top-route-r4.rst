@@ -54,6 +54,13 @@ cause where it is known:
   whose TAP captured 0000 where the netlist's captured 0001; cause not found.
 - record: the top had no row yet.
 
+With the crossing entries written and the other failures listed in
+``signoff/pending``, a second run (``--record``, 40 minutes) printed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN xseq_top (not signed off): 22 passed; open: gatesim, routing, drc, lvs, slack, clocks, electrical
+
 The project's own checks on the final database: scan shift through all 69
 chains passes; the floorplan and scan check passes but for 51 logic cells that the
 legalizing after the tree and repair moved out of the spine into the bays (the

@@ -20,11 +20,12 @@ The placed pictures are in `doc/images/`.
 signoff/xseq_tile.toml` printed `SIGNOFF PASS xseq_tile: 28 passed` on run
 tile-route-r5, rebuilt from an empty build folder with the same figures, which are
 recorded in `runs/signoff.csv`. The top is routed to GDS on the partition's views
-with no detailed-routing violation (run top-route-r4) and is not signed off: its
-sign-off run printed `SIGNOFF FAIL xseq_top (not signed off): 21 passed; failed:
-gatesim, crossings, routing, drc, lvs, slack, clocks, electrical, record`. The
-crossing entries have been written since and pass; every other failure is listed in
-`signoff/pending` with its figure and cause, and under Open items below. The RTL is
+with no detailed-routing violation (run top-route-r4) and is not signed off. Its
+first sign-off run printed `SIGNOFF FAIL xseq_top (not signed off): 21 passed`; with
+the crossing entries written and every other failure listed in `signoff/pending`
+with its figure and cause, the second printed `SIGNOFF OPEN xseq_top (not signed
+off): 22 passed; open: gatesim, routing, drc, lvs, slack, clocks, electrical`, and
+its figures are recorded in `runs/signoff.csv`. The open items are listed below. The RTL is
 frozen at commit 9d228b2 (see below).
 
 ![routed top](doc/images/xseq_top_routed.png)
@@ -54,7 +55,7 @@ the eight partitions in one column, the spine with the four SRAMs, and the bays.
 | mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff --only mutants` |
 | coverage, lines and branches | 90% each | partition 93.3% and 100%, top 96.4% and 99.3% | `signoff --only coverage` |
 | top detailed routing | no violation | 0 after 8 passes (9,985 after the first) | top-route-r4 |
-| top sign-off | SIGNOFF PASS | FAIL, 21 passed: setup -141 ps at SS (reset into partition 0), hold -19.8 ps at FF, 86 port shorts to SRAM supply pins, see Open items | top-route-r4 |
+| top sign-off | SIGNOFF PASS | OPEN, 22 passed, 7 open: setup -141 ps at SS (reset into partition 0), hold -19.8 ps at FF, 86 port shorts to SRAM supply pins, see Open items | top-route-r4 |
 | top drop at the peak workload | 2.0% per rail | VDD 0.561% at `u_tile6`, VSS 0.567% at `u_tile4`, at 104.86 mW (sign-off `ir`) | top-route-r4 |
 | drop per rail, both levels added, at 1.25 times the peak | 3% | VDD 1.106%, VSS 1.108% | `scripts/ir_report/run.sh`, top-route-r4 |
 | scan shift through every chain of the routed top | every chain shifts | 69 of 69 | `scripts/scan_shift/run.sh`, top-route-r4 |
