@@ -18,9 +18,17 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Port budgets count from the register nearest the mean arrival of the top's own
+# registers. A flat analysis, which sees the partitions' registers as the top's, names
+# that register itself in top_reference.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set test_outside [at_mean_arrival tck]
+if {[info exists ::top_reference(clk)] && [info exists ::top_reference(tck)]} {
+  set outside [list -clock clk -reference_pin [get_pins $::top_reference(clk)]]
+  set test_outside [list -clock tck -reference_pin [get_pins $::top_reference(tck)]]
+} else {
+  set outside [at_mean_arrival clk]
+  set test_outside [at_mean_arrival tck]
+}
 
 # bank port
 # The functional budgets stand in shift mode too, where they are easily met.

@@ -56,6 +56,63 @@ if {$with_spef} {
 set clock_loads [llength [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
 set clock_tree_built [expr {$clock_loads <= 64}]
 
+# Port budgets count from the mean arrival of the top's own registers, as at the top's
+# sign-off, where the partitions are views. Linked flat, the SDC would count the
+# partitions' registers too: at FF their mean came 53 ps before the top's, which moved
+# every port budget by as much (run top-eco-3). So the reference register is found
+# here, on the clocks alone, and handed to the SDC (top_reference in its ports file).
+proc own_registers {clock edge} {
+  set pins {}
+  foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+    if {[string match u_tile* [get_full_name $pin]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc clock_latency {pin edge offset} {
+  set late [get_property $pin arrival_max_$edge]
+  set early [get_property $pin arrival_min_$edge]
+  return [expr {($late + $early) / 2.0 - $offset}]
+}
+
+set references {}
+if {$clock_tree_built} {
+  create_clock -name clk -period 888 [get_ports clk]
+  create_clock -name tck -period 40000 [get_ports tck]
+  set_propagated_clock [all_clocks]
+  foreach {clock period} {clk 888 tck 40000} {
+    set rising [own_registers $clock rise]
+    set latencies [lmap pin $rising {clock_latency $pin rise 0}]
+    foreach pin [own_registers $clock fall] {
+      lappend latencies [clock_latency $pin fall [expr {$period / 2.0}]]
+    }
+    if {[llength $rising] == 0} {
+      lappend problems "no register of the top's own on $clock"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set nearest {}
+    foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $rising] {
+      set off [expr {abs([clock_latency $pin rise 0] - $mean)}]
+      if {$nearest eq {} || $off < [lindex $nearest 1]} {
+        set nearest [list $pin $off]
+      }
+    }
+    set ::top_reference($clock) [get_full_name [lindex $nearest 0]]
+    lappend references $clock $period
+  }
+}
+
+# the mean and the reference's latency, measured again under the SDC
+proc own_mean {clock period} {
+  set latencies [lmap pin [own_registers $clock rise] {clock_latency $pin rise 0}]
+  foreach pin [own_registers $clock fall] {
+    lappend latencies [clock_latency $pin fall [expr {$period / 2.0}]]
+  }
+  return [list [llength $latencies] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+}
+
 # The SDC is read from the project's root as the flow reads it. Its loads come
 # after the SPEF, which must therefore be read again.
 read_sdc flow/xseq_top/func.sdc
@@ -120,6 +177,12 @@ if {$with_spef} {
   puts $summary "$unloaded drivers with no load, such as the tree's dummy loads, have no wire to annotate"
 } else {
   puts $summary "no SPEF: wires are not counted"
+}
+foreach {clock period} $references {
+  lassign [own_mean $clock $period] count mean
+  set reference [get_pins $::top_reference($clock)]
+  puts $summary [format "port budgets against %s: the top's own %d registers at %.1f ps on average, reference %s at %.1f ps" \
+    $clock $count $mean $::top_reference($clock) [clock_latency $reference rise 0]]
 }
 if {[info exists ::env(FLAT_TIMING_TEST_PERIOD)]} {
   puts $summary "test run: clk period $::env(FLAT_TIMING_TEST_PERIOD) ps instead of the SDC's"
