@@ -98,8 +98,14 @@ export PRE_CTS_TCL = $(TOP_DIR)/pre_clock.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk tck}
 export TOP_CLOCK_GATE_SINKS = 16
 export TOP_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
-# The top's registers are clocked this much after the partitions' at SS (clock.tcl).
-export TOP_CLOCK_LEAD = 10
+export TOP_CLOCK_GATE_SPAN = 40
+# The top's registers are clocked this much after the partitions' at SS (clock.tcl,
+# eco.tcl); a negative lead clocks them before. Later top registers give bank responses
+# into the partitions more hold at FF and less setup at SS. With the partition's views
+# now carrying its on-chip variation, flat timing on run top-eco-3 (top 3.6 ps after the
+# partitions at SS) read setup -12.3 ps at SS and hold +12.4 ps at FF on bank responses,
+# so the top's registers now come before the partitions'.
+export TOP_CLOCK_LEAD = -8
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export TOP_SDC_FILE = $(TOP_DIR)/func.sdc
 # The tree stage's hold repair at 5 ps, on placement parasitics, left -20 ps at FF once
@@ -134,14 +140,16 @@ $(call top_keep,synth,$(VERILOG_FILES) $(SYNTH_BLACKBOXES) $(ABC_CLOCK_PERIOD_IN
   $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(DONT_USE_CELLS))
 $(call top_keep,floorplan,$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(MACRO_ROWS_HALO_X) \
   $(MACRO_ROWS_HALO_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-$(call top_keep,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL) $(TOP_CLOCK_LEAD))
+$(call top_keep,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL) $(TOP_CLOCK_GATE_SPAN) \
+  $(TOP_CLOCK_LEAD))
 $(call top_keep,route,$(GLOBAL_ROUTE_ARGS) $(SKIP_INCREMENTAL_REPAIR) $(HOLD_SLACK_MARGIN))
 $(call top_keep,place,$(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(DONT_BUFFER_PORTS) \
   $(TOP_SCAN_CHAINS) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_MAX_LENGTH) $(TOP_SCAN_SYNC_FIRST_STAGE))
 
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(TOP_SETTINGS)/synth
 $(TOP_RESULTS)/1_synth.odb: $(TOP_DIR)/ports.sdc
-$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_SETTINGS)/floorplan $(TOP_TILE_LEF) \
+# The partition's views enter with the floorplan, whose repair is the first to read them.
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_SETTINGS)/floorplan $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
   $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/macros.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/setup.tcl \
   $(TOP_DIR)/scan.tcl flow/lib/scan.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_DIR)/pdn.tcl $(TOP_DIR)/bumps.tcl

@@ -82,7 +82,8 @@ route-top:
 TOP_ECO_DIR = $(TOP_WORK)/results/asap7/xseq_top/eco
 TOP_ECO_INPUTS = $(TOP_RESULTS_DIR)/6_final.odb $(TOP_RESULTS_DIR)/6_final.sdc flow/xseq_top/eco.tcl \
   flow/xseq_top/eco_vt.tcl flow/xseq_top/extract.tcl flow/xseq_top/extract_spef.tcl flow/xseq_top/regions.tcl \
-  flow/xseq_top/func.sdc flow/xseq_top/ports.sdc
+  flow/xseq_top/func.sdc flow/xseq_top/ports.sdc \
+  $(wildcard build/xseq_tile/results/asap7/xseq_tile/base/xseq_tile_*.lib)
 final-top:
 	$(TOP_FLOW) finish
 	mkdir -p $(TOP_ECO_DIR)
