@@ -222,6 +222,10 @@ that lie together, and each copy (an ICGx5) is placed among its registers and
 drives them directly. A gate then sits only its own delay, about 40 ps, ahead
 of the registers it clocks, which is all that its enable loses. The registers
 are clocked at about 166 ps at SS with a spread of 27 ps (run tile-cts-split).
+At the top, where some registers follow port data along the spine, a copy whose
+registers spread over more than 40 um is also halved until none does: one copy of
+the snapshot gate reached registers 35 um above and 45 um below it with 61.8 ps of
+clock slew at TT, over sign-off's 60 (run top-eco-3).
 
 The top's registers, clock gates and SRAMs are on one tree from ``clk`` at the
 spine, and the TAP's registers on a tree of their own from ``tck``. The SRAMs'
@@ -244,10 +248,13 @@ bank responses and descriptor words into the partitions, with 248 buffers and
 a TNS of -40 ns. The balancing stages now drive wires as long as a stage of the
 partitions' branch, folded back and forth along the spine, until the gap is
 under 75 ps, and plain buffers close the rest. The partitions' registers still
-come after the top's at FF, so the top's registers are balanced to 10 ps after
-the partitions' at SS, which the bank responses' setup allows; balanced 5 ps the
-other way, hold repair stopped at -3.9 ps on them (runs top-clock-folded and
-top-route).
+come after the top's at FF. The top's registers were first balanced to 10 ps after
+the partitions' at SS (runs top-clock-folded and top-route), on partition views
+that left out the partition's own on-chip variation and input slew (see Partition
+views below). Flat timing on run top-eco-3, with the top 3.6 ps after the
+partitions at SS, read setup -12.3 ps at SS and hold +12.4 ps at FF on the bank
+responses, so the top's registers are now balanced to 8 ps before the partitions'
+at SS.
 
 Sign-off holds every register at a top port to within 44 ps of the port
 registers' mean arrival, and one chain's last flop, at its scan output, sat on a
@@ -263,7 +270,7 @@ estimate had them 19 ps after (run top-route-r6). The stages that drive long wir
 read faster than estimated and the partitions' branch slower. The final stage
 of the top is therefore an ECO on the routed block. It extracts the block with
 sign-off's rules, adds short buffer stages at the root of the earlier side until
-the top's registers stand within 12 ps of 10 ps after the partitions' at SS, and
+the top's registers stand within 12 ps of that balance at SS, and
 repairs slew, setup (10 ps margin) and hold (8 ps). Hold misses that repair leaves
 on paths into the partitions get a delay cell ahead of the partition's pin where
 setup at SS has 40 ps to spare. The block is then routed again on fresh guides,
@@ -283,6 +290,28 @@ and the status registers. Each goes through ``xseq_sync`` with its data held
 stable while the synchronized flag moves. The constraints bound these paths
 with a maximum delay that ignores clock latency and remove their hold check,
 each with its reason.
+
+Partition views
+---------------
+
+The top is built and signed off on the partition's Liberty views, one for each
+corner, each written in a session of its own. The timer's model writer gives each
+input a scalar setup and hold time at a single input slew, and leaves out the
+partition's 5% on-chip variation. Flat timing on run top-eco-3 showed both: pins
+that the top reached across the spine with up to 457 ps of slew at SS, such as the
+reset into partition 6, missed setup by 29 ps inside the partition, and the bank
+responses' setup read 14 ps worse than on the views. Each input therefore has a slew
+budget, written into the view as its ``max_transition`` so that the top's repair and
+sign-off hold it: 20 ps on the bank responses, whose timing is tightest, and 80 ps
+on every other input. The setup times are measured by the timer with the derate at
+the budget, and the hold times with the derate at no slew, each the worst case. The
+model writer's own values must equal the timer's measured without the derate, which
+checks the method on every view.
+
+Flat timing times the port budgets from the register nearest the mean arrival of
+the top's own registers, as the top's sign-off does. Linked flat, the mean over all
+registers would count the partitions' registers too, whose mean came 53 ps before
+the top's at FF.
 
 Resets
 ------
