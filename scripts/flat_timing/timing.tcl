@@ -82,11 +82,10 @@ if {$clock_tree_built} {
   create_clock -name tck -period 40000 [get_ports tck]
   set_propagated_clock [all_clocks]
   foreach {clock period} {clk 888 tck 40000} {
+    # The falling-edge registers, clocked through an inverter, are left out: only the
+    # rising-edge ones give the latency of the clock's own edge directly.
     set rising [own_registers $clock rise]
     set latencies [lmap pin $rising {clock_latency $pin rise 0}]
-    foreach pin [own_registers $clock fall] {
-      lappend latencies [clock_latency $pin fall [expr {$period / 2.0}]]
-    }
     if {[llength $rising] == 0} {
       lappend problems "no register of the top's own on $clock"
       continue
@@ -107,9 +106,6 @@ if {$clock_tree_built} {
 # the mean and the reference's latency, measured again under the SDC
 proc own_mean {clock period} {
   set latencies [lmap pin [own_registers $clock rise] {clock_latency $pin rise 0}]
-  foreach pin [own_registers $clock fall] {
-    lappend latencies [clock_latency $pin fall [expr {$period / 2.0}]]
-  }
   return [list [llength $latencies] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
 }
 
@@ -181,7 +177,7 @@ if {$with_spef} {
 foreach {clock period} $references {
   lassign [own_mean $clock $period] count mean
   set reference [get_pins $::top_reference($clock)]
-  puts $summary [format "port budgets against %s: the top's own %d registers at %.1f ps on average, reference %s at %.1f ps" \
+  puts $summary [format "port budgets against %s: the top's own %d rising-edge registers at %.1f ps on average, reference %s at %.1f ps" \
     $clock $count $mean $::top_reference($clock) [clock_latency $reference rise 0]]
 }
 if {[info exists ::env(FLAT_TIMING_TEST_PERIOD)]} {
