@@ -57,6 +57,8 @@ top-route-r6      GDS           -109.1            -25.4     0              0
 top-eco-1         detail route  +6.0     0        -2.7
 top-eco-2         detail route  -4.5              +8.3
 top-eco-3         GDS           +1.6     0        +7.0      0              0     2,480
+top-route-r7      GDS           -92.6             -45.3     0              0
+top-eco-4         GDS           -21.6    -5,468   -1.2      0              0     2,858
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 top_place is the first placement on the 16-row partition. top_reset_copies is the same
@@ -79,4 +81,7 @@ count, and sign-off's cell area of the top's own cells. top-route-r5 gives our o
 report on global-routing parasitics, and top-route-r6 sign-off's slack on its final
 database. The ECO runs give the ECO's own report on extracted parasitics before its
 routing (top-eco-1 and top-eco-2 were stopped in detailed routing), and top-eco-3
-sign-off's figures on its final database.
+sign-off's figures on its final database. top-route-r7 and top-eco-4 are built on the
+partition views with slew budgets and derate (run record top-route-r7):
+top-route-r7's figures are the ECO's extraction of its final database, and
+top-eco-4's sign-off's on its final database, TNS at SS included.
