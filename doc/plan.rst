@@ -272,14 +272,30 @@ of the top is therefore an ECO on the routed block. It extracts the block with
 sign-off's rules, adds short buffer stages at the root of the earlier side until
 the top's registers stand within 12 ps of that balance at SS, and
 repairs slew, setup (10 ps margin) and hold (8 ps). Hold misses that repair leaves
-on paths into the partitions get a delay cell ahead of the partition's pin where
-setup at SS has 40 ps to spare. The block is then routed again on fresh guides,
+on paths into the partitions get a delay cell where setup at SS has 40 ps to spare,
+ahead of the pin's own driver: the delay cell drives weakly, and at the pin itself
+it gave up to 27.5 ps of slew against the view's 20 ps budget (run top-eco-4). The block is then routed again on fresh guides,
 since the detailed router does not keep the wires of a routed net. That moves the
 long nets' extracted slew and delay, so a last step extracts the routed result again
 and mends what it finds by threshold voltage alone, which changes no layout: drivers
 over the slew limit and cells on paths within 3 ps of missing setup take a faster
 flavour, and a clock gate copy a faster or slower one for clock slew or a port
 register's skew.
+
+Routing the block again also moved the partitions' clock pins apart: after the
+ECO's routing they stood 39 ps apart at SS and 34 ps at FF (run top-eco-4), and
+the bank responses into partitions 4 and 5, clocked earliest, missed setup by
+20 ps while their hold kept 26 to 28 ps at FF. Each partition's bank port has a
+window between setup at SS and hold at FF, and a skew among the partitions moves
+some of them out of it. A last step therefore gives each buffer of the
+partitions' branch the flavour that puts every partition in the middle of its
+window. It measures the effect of each buffer's other flavours alone, on the
+worst setup at SS and hold at FF of the paths into and out of each partition,
+chooses changes greedily on the sum of those effects, and measures the result.
+A slower flavour adds about twice as much delay at SS as at FF, so a later branch
+gains about twice as much setup as it loses hold. Like the earlier step, it
+changes no layout. Hold misses left inside the top then take a slower flavour on
+their data path where setup at SS keeps 10 ps.
 
 Clock gates are ICG cells behind ``xseq_clock_gate``, with the test enable tied
 to ``scan_en``. They are inferred at the register groups of the walkers, the

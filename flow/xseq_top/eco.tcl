@@ -121,16 +121,34 @@ repair_timing -hold -hold_margin 8 -verbose
 # Hold misses that repair leaves (RSZ-0064) get a delay cell ahead of their endpoint
 # where setup at SS has room for it. Repair left bank responses into partition 1 at
 # -2.7 ps at FF with 61 ps of setup slack at SS (run top-eco-1).
+# The delay cell drives weakly: at a partition's pin it gave up to 27.5 ps of slew
+# against the view's 20 ps budget (135 pins, run top-eco-4). So at a partition's pin
+# it goes ahead of the pin's driver, where that driver has no other load.
 set mended 0
+set ahead 0
 set endpoints [lmap path [find_timing_paths -path_delay min -corner fast -slack_max 6.0 \
                           -group_path_count 10000 -endpoint_path_count 1] {get_property $path endpoint}]
 foreach pin $endpoints {
   set setup [find_timing_paths -path_delay max -corner slow -to $pin]
   if {[llength $setup] == 0 || [get_property [lindex $setup 0] slack] < 40.0} continue
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+  set load $pin
+  set inst [$block findInst [string map {\\ {}} [file dirname [get_full_name $pin]]]]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq "xseq_tile"} {
+    set points [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0] points]
+    if {[llength $points] >= 3} {
+      set input [get_property [lindex $points end-2] pin]
+      set output [get_property [lindex $points end-1] pin]
+      if {![get_property $input is_port] && [llength [get_pins -of_objects [get_nets -of_objects $output]]] == 2} {
+        set load $input
+        incr ahead
+      }
+    }
+  }
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load \
     -buffer_name hold_eco_$mended -net_name hold_eco_${mended}_net
   incr mended
 }
+utl::info FLW 989 "$ahead of them at partitions' pins ahead of the pin's driver."
 utl::info FLW 974 "$mended hold endpoints given a delay cell."
 report_state "repaired"
 

@@ -76,12 +76,11 @@ route-top:
 	$(TOP_FLOW) route
 
 # The flow's final database, then the ECO on extracted parasitics (eco.tcl, then
-# eco_vt.tcl on its routed result) into the variant eco, which holds the top's final
-# results. The ECO is redone when its inputs'
-# content changes.
+# eco_vt.tcl and eco_skew.tcl on its routed result) into the variant eco, which holds
+# the top's final results. The ECO is redone when its inputs' content changes.
 TOP_ECO_DIR = $(TOP_WORK)/results/asap7/xseq_top/eco
 TOP_ECO_INPUTS = $(TOP_RESULTS_DIR)/6_final.odb $(TOP_RESULTS_DIR)/6_final.sdc flow/xseq_top/eco.tcl \
-  flow/xseq_top/eco_vt.tcl flow/xseq_top/extract.tcl flow/xseq_top/extract_spef.tcl flow/xseq_top/regions.tcl \
+  flow/xseq_top/eco_vt.tcl flow/xseq_top/eco_skew.tcl flow/xseq_top/extract.tcl flow/xseq_top/extract_spef.tcl flow/xseq_top/regions.tcl \
   flow/xseq_top/func.sdc flow/xseq_top/ports.sdc \
   $(wildcard build/xseq_tile/results/asap7/xseq_tile/base/xseq_tile_*.lib)
 final-top:
@@ -98,6 +97,7 @@ final-top:
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xseq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xseq_top/extract_spef.tcl RUN_LOG_NAME_STEM=6_eco_spef && \
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xseq_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt && \
+	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xseq_top/eco_skew.tcl RUN_LOG_NAME_STEM=6_eco_skew && \
 	  cp $(TOP_ECO_DIR)/6_1_fill.sdc $(TOP_ECO_DIR)/6_final.sdc && \
 	  $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
 	  mv $(TOP_ECO_DIR)/inputs.new $(TOP_ECO_DIR)/inputs; \
