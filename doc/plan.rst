@@ -274,7 +274,8 @@ the top's registers stand within 12 ps of that balance at SS, and
 repairs slew, setup (10 ps margin) and hold (8 ps). Hold misses that repair leaves
 on paths into the partitions get a delay cell where setup at SS has 40 ps to spare,
 ahead of the pin's own driver: the delay cell drives weakly, and at the pin itself
-it gave up to 27.5 ps of slew against the view's 20 ps budget (run top-eco-4). The block is then routed again on fresh guides,
+it gave up to 27.5 ps of slew against the view's 20 ps budget (run top-eco-4).
+The block is then routed again on fresh guides,
 since the detailed router does not keep the wires of a routed net. That moves the
 long nets' extracted slew and delay, so a last step extracts the routed result again
 and mends what it finds by threshold voltage alone, which changes no layout: drivers
@@ -295,7 +296,10 @@ chooses changes greedily on the sum of those effects, and measures the result.
 A slower flavour adds about twice as much delay at SS as at FF, so a later branch
 gains about twice as much setup as it loses hold. Like the earlier step, it
 changes no layout. Hold misses left inside the top then take a slower flavour on
-their data path where setup at SS keeps 10 ps.
+their data path where setup at SS keeps 10 ps. On run top-eco-5 it left the partitions' clock
+pins 12 ps apart at SS, and the top signed off with +8.2 ps of setup at SS and
++1.5 ps of hold at FF; the bank port's window itself is not wider, and hold on
+the bank responses keeps 3.5 ps at FF in flat timing.
 
 Clock gates are ICG cells behind ``xseq_clock_gate``, with the test enable tied
 to ``scan_en``. They are inferred at the register groups of the walkers, the

@@ -59,6 +59,7 @@ top-eco-2         detail route  -4.5              +8.3
 top-eco-3         GDS           +1.6     0        +7.0      0              0     2,480
 top-route-r7      GDS           -92.6             -45.3     0              0
 top-eco-4         GDS           -21.6    -5,468   -1.2      0              0     2,858
+top-eco-5         GDS           +8.2     0        +1.5      0              0     2,858
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 top_place is the first placement on the 16-row partition. top_reset_copies is the same
@@ -84,4 +85,7 @@ routing (top-eco-1 and top-eco-2 were stopped in detailed routing), and top-eco-
 sign-off's figures on its final database. top-route-r7 and top-eco-4 are built on the
 partition views with slew budgets and derate (run record top-route-r7):
 top-route-r7's figures are the ECO's extraction of its final database, and
-top-eco-4's sign-off's on its final database, TNS at SS included.
+top-eco-4's sign-off's on its final database, TNS at SS included. top-eco-5 is
+the ECO again on top-route-r7, with hold delay cells ahead of the partition pins'
+drivers and the partitions' clock branches balanced by threshold voltage (run
+record top-eco-5); its figures are sign-off's, which printed SIGNOFF PASS.

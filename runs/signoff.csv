@@ -18,11 +18,11 @@ xseq_top,core_area_um2,87664.5
 xseq_top,die_area_um2,88149.2
 xseq_top,excepted_endpoints,1092
 xseq_top,exceptions,12
-xseq_top,hold_slack_ns,-0.00122
+xseq_top,hold_slack_ns,0.001505
 xseq_top,max_delays_ns,10.888
 xseq_top,period_ns,0.888
-xseq_top,power_mw,106.009
-xseq_top,setup_slack_ns,-0.021556
+xseq_top,power_mw,106.024
+xseq_top,setup_slack_ns,0.008228
 xseq_top,synth_cells,10570
 xseq_top,timed_endpoints,21025
-xseq_top,wire_length_um,362867
+xseq_top,wire_length_um,362957
