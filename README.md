@@ -81,10 +81,12 @@ Both levels are signed off; `signoff/pending` holds no row. Left open:
   (39 ps at SS on run top-eco-4, from a tree built symmetric); the last step mends
   it only as far as flavours of the tree's 25 buffers reach (12 ps left on run
   top-eco-5).
-- One copy of the TAP's snapshot clock gate (`u_tap.u_snapshot_gate.u_icg_4`) sees
-  233.8 ps of slew at its clock input at SS on run top-eco-5 (its net,
-  `clknet_1_0_0_clk`, has 15 loads on one BUFx24); sign-off's clock slew limit, which its registers' clock
-  pins meet, does not cover a gate's input.
+- The tree builder's first-level net `clknet_1_0_0_clk` (one BUFx24, 34 fF of wire
+  and 23 to 32 fF of pins) reaches 7 of its 14 leaf buffers and one copy of the
+  TAP's snapshot clock gate (`u_tap.u_snapshot_gate.u_icg_4`) with 203 to 261 ps
+  of slew at SS on run top-eco-5. The leaf buffers restore it, so the registers'
+  clock pins meet sign-off's clock slew limit, which does not cover a buffer's or a
+  gate's input, and the cells' Liberty limits are met.
 - `make signoff` has not been run from an empty build folder since the partition's
   views changed. The top's result comes from `make final-top`, which reran only the
   ECO on the flow database of run top-route-r7.
