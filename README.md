@@ -82,7 +82,7 @@ Both levels are signed off; `signoff/pending` holds no row. Left open:
   it only as far as flavours of the tree's 25 buffers reach (12 ps left on run
   top-eco-5).
 - The tree builder's first-level net `clknet_1_0_0_clk` (one BUFx24, 34 fF of wire
-  and 23 to 32 fF of pins) reaches 7 of its 14 leaf buffers and one copy of the
+  and 23 to 32 fF of pins) reaches 8 of its 13 leaf buffers and one copy of the
   TAP's snapshot clock gate (`u_tap.u_snapshot_gate.u_icg_4`) with 203 to 261 ps
   of slew at SS on run top-eco-5. The leaf buffers restore it, so the registers'
   clock pins meet sign-off's clock slew limit, which does not cover a buffer's or a
