@@ -134,9 +134,9 @@ the four-state reset simulation, the partition's flow through placement with the
 flow and floorplan checks, the top's flow through placement on the partition's
 placed views with its floorplan check, the scan shift simulation of both placed
 levels, each of these checks also on a broken input, and `signoff run --early` on
-both levels. `.ci/run` calls it. From a clean clone at commit 6211b13, with an empty
-HOME, it printed `16 passed, 0 failed` in 64 minutes on this machine, with the top's
-sign-off running beside it.
+both levels. `.ci/run` calls it. From a clean clone at commit 1098568, with an empty
+HOME, it printed `16 passed, 0 failed` in 62 minutes on this machine (64 minutes on
+commit 6211b13, beside the top's sign-off).
 The other targets:
 
 | target | what it does |
