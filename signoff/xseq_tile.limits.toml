@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_lane_gbps"
 min = 143.75
+
+# outline at RTL freeze: 2:1 at 58% utilization of the placed area, 58.86 by 117.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 6930

@@ -63,3 +63,9 @@ input_ns = [0.0, 0.445]
 [[goal]]
 figure = "bench_lane_gbps"
 min = 1150
+
+# outline at RTL freeze: the column of eight partitions with 2.28 um channels, the west
+# port channel, the spine at 54% utilization and the east port strip, 91.584 by 962.496 um
+[[goal]]
+figure = "die_area_um2"
+max = 88150
