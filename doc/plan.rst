@@ -215,6 +215,17 @@ and FF corners with 5% OCV on cells and nets. The SRAM model has a typical view
 only (218 ps clock to output). Sign-off derates it by 10%, and every figure
 that rests on it is an estimate.
 
+Every clock net at both levels, from the port through the tree's nodes,
+repeaters and gate inputs to the sinks, is held to 80 ps of slew at SS
+(``set_max_transition -clock_path``), so that sign-off's electrical check holds
+the whole tree and not only the register clock pins. A register's clock-to-Q
+grows with the slew of its clock. At SS a DFFHQNx2 into 1.44 fF takes 91.0 ps at
+40 ps of clock slew, 101.4 ps at 80 ps and 116.2 ps at 160 ps. Up to 80 ps the
+slew costs about a quarter of a picosecond of clock-to-Q per picosecond, and
+beyond it more, read from a table that steps from 80 to 160 ps. The limit is
+under a tenth of the period (88.8 ps). The clock reports print the worst slew on
+any clock net at each level and corner.
+
 The partition's clock pin is at mid-height on its east edge. Its tree ends at
 the clock gates and the registers that no gate drives. Before the tree is
 built, each clock gate is copied until every copy clocks at most 16 registers
@@ -228,8 +239,18 @@ the snapshot gate reached registers 35 um above and 45 um below it with 61.8 ps 
 clock slew at TT, over sign-off's 60 (run top-eco-3).
 
 The top's registers, clock gates and SRAMs are on one tree from ``clk`` at the
-spine, and the TAP's registers on a tree of their own from ``tck``. The SRAMs'
-clock pins join the nearest leaf of the register tree once it is built. The eight partition clock pins, which stand in one column, get a
+spine, and the TAP's registers on a tree of their own from ``tck``. The tree
+builder clusters their sinks under leaf buffers, but its H-tree above them splits
+its region across x and y in turn. On the spine, a column about 14 times as tall
+as it is wide, it stopped after one level, and each of its two first-level
+buffers drove 13 leaf buffers spread over half the spine with up to 261 ps of slew
+at SS (run top-eco-5). For each clock port we therefore replace the builder's
+buffers above the leaf buffers by a binary tree along the column. Its root stands
+at the port, each node at the middle of its span, and each span is halved until it
+is at most 48 um tall, with repeaters every 80 um on longer edges. Every sink is
+then the same number of nodes from the port, and the edges of a level are equally
+long. The SRAMs' clock pins join the nearest leaf of the register tree once it
+is built. The eight partition clock pins, which stand in one column, get a
 balanced binary tree of their own along the column, with repeaters every
 80 um. Each partition's registers sit its insertion delay (the clock tree path
 of its timing view, 170 ps at SS) behind its pin, so the top's tree or the

@@ -159,3 +159,48 @@ proc clock_report {clock {ignored_ports {}} {extra_groups {}}} {
   }
   return $all
 }
+
+# Worst slew on the clock network
+# Every pin of every net that carries a clock counts: tree nodes, repeaters, gate inputs
+# and sinks, not the registers alone. The five worst nets are listed, worst first. It
+# fails where the timer finds no clock net or a pin without a slew.
+proc clock_net_slew_report {} {
+  set nets [sta::find_all_clk_nets]
+  if {[llength $nets] == 0} {
+    error "no clock nets found"
+  }
+  set pins 0
+  set worst_by_net {}
+  foreach net $nets {
+    set worst -1.0
+    set where {}
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "no timing pin for $name"
+      }
+      incr pins
+      foreach kind {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $kind]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+          set where [get_full_name $pin]
+        }
+      }
+    }
+    if {$worst >= 0} {
+      lappend worst_by_net [list $worst $where [$net getName]]
+    }
+  }
+  if {[llength $worst_by_net] == 0} {
+    error "no slew on [llength $nets] clock nets"
+  }
+  set worst_by_net [lsort -real -decreasing -index 0 $worst_by_net]
+  puts $::clock_report_channel [format "worst clock net slew %.1f at %s (net %s), %d pins on %d clock nets" \
+    {*}[lindex $worst_by_net 0] $pins [llength $nets]]
+  foreach entry [lrange $worst_by_net 0 4] {
+    puts $::clock_report_channel [format "  %-40s %8.1f at %s" [lindex $entry 2] [lindex $entry 0] [lindex $entry 1]]
+  }
+  return [lindex $worst_by_net 0 0]
+}

@@ -22,3 +22,4 @@ source flow/lib/clock_report.tcl
 puts "database $::env(CLOCK_REPORT_ODB), corner $::env(CORNERS), times in ps"
 clock_report clk {rst_n scan_en test_mode}
 report_clock_skew
+clock_net_slew_report

@@ -76,7 +76,11 @@ export PRE_CTS_TCL = $(TILE_DIR)/pre_clock.tcl
 # The tree ends at the clock gates and the free registers, and each gate drives its
 # registers directly, so gates are split to 16 registers in one place on an x5 cell.
 # That keeps the gated clock pins' slew within sign-off's 60 ps at typical.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -repair_clock_nets -clk_nets clk
+# Leaf clusters of at most 10 registers: with 20, the H-tree stopped after two levels and
+# its last nets drove 14 leaf buffers each with 82.5 ps of slew at SS on placement
+# parasitics, over the 80 ps clock limit; with 10 it takes a third level and the worst
+# clock net reads 66.8 ps.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -repair_clock_nets -clk_nets clk
 export TILE_CLOCK_GATE_SINKS = 16
 # SLVT gates: run r4 missed setup at a gate enable, and the SLVT gate's setup time at SS
 # is 39 ps against the LVT gate's 46 (run tile-route-r5).

@@ -73,6 +73,9 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 
 # electrical limits
 set_max_transition 150 [current_design]
+# Every clock net, tree nodes and gate inputs included, at 80 ps (doc/plan.rst, Clock
+# tree): under a tenth of the period at SS.
+set_max_transition -clock_path 80 [all_clocks]
 set_max_fanout 24 [current_design]
 
 # on-chip variation

@@ -5,6 +5,152 @@ source flow/xseq_top/regions.tcl
 set block [ord::get_db_block]
 set port_net [[$block findBTerm clk] getNet]
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# ORFS sources this file inside a procedure, so what the procedures share is global.
+set ::block $block
+set ::buffer_master $buffer_master
+set ::repeater_length [ord::microns_to_dbu 80.0]
+
+# Trees along the spine
+# The tree builder's H-tree splits its region across x and y in turn, and on the spine,
+# a column about 14 times as tall as it is wide, it stopped after one level. Each of its
+# two first-level buffers then drove 13 leaf buffers spread over half the spine, with
+# up to 261 ps of slew at SS (run top-eco-5), and its tck root stood 122 um from the
+# port. For each clock port, its buffers between the port and the leaf buffers are
+# therefore replaced by a binary tree along the column: each node stands at the middle
+# of its span, its two children at the middles of the halves, and the spans are halved
+# until they are at most 48 um tall. Every sink is then the same number of nodes from
+# the port, and every edge of a level is as long as the others. The root stands at the
+# port, and edges over 80 um get evenly spaced repeaters.
+set spine [lmap edge [[odb::dbStringProperty_find $block region_spine] getValue] {ord::microns_to_dbu $edge}]
+set ::column_x [expr {([lindex $spine 0] + [lindex $spine 2]) / 2}]
+
+proc column_buffer {prefix x y} {
+  set index [incr ::column_buffers($prefix)]
+  set inst [odb::dbInst_create $::block $::buffer_master clkbuf_${prefix}_[expr {$index - 1}]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block clknet_${prefix}_[expr {$index - 1}]]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# A node fed from a net at (x, y), and the nodes or sinks below it
+proc column_node {prefix net x y lo hi depth points} {
+  set node_y [expr {($lo + $hi) / 2}]
+  set length [expr {abs($::column_x - $x) + abs($node_y - $y)}]
+  set count [expr {($length + $::repeater_length - 1) / $::repeater_length - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set repeater [column_buffer $prefix [expr {$x + ($::column_x - $x) * $step / ($count + 1)}] \
+                    [expr {$y + ($node_y - $y) * $step / ($count + 1)}]]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+  }
+  set node [column_buffer $prefix $::column_x $node_y]
+  [$node findITerm A] connect $net
+  set out [[$node findITerm Y] getNet]
+  if {$depth == 0} {
+    foreach point $points {
+      [lindex $point 0] connect $out
+    }
+    return
+  }
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point 2] < $node_y} {
+      lappend low $point
+    } else {
+      lappend high $point
+    }
+  }
+  foreach {part_lo part_hi part} [list $lo $node_y $low $node_y $hi $high] {
+    if {[llength $part]} {
+      column_node $prefix $out $::column_x $node_y $part_lo $part_hi [expr {$depth - 1}] $part
+    }
+  }
+}
+
+proc column_tree {port prefix} {
+  set block $::block
+  set port_net [[$block findBTerm $port] getNet]
+
+  # the tree builder's buffers above its leaf buffers, and the sinks below them
+  set upper {}
+  set ends {}
+  set nets [list $port_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {([string match "BUF*" [[$inst getMaster] getName]] && ![string match "clkbuf_leaf_*" $name])
+          || [string match "clkload*" $name]} {
+        lappend upper $inst
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      } else {
+        lappend ends $iterm
+        # Repeaters that placement's repair put on a leaf's net reach sinks far from the
+        # leaf (tck reached two scan registers 300 um away); those sinks join the column.
+        if {[string match "clkbuf_leaf_*" $name]} {
+          foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            set repeater [$load getInst]
+            if {[$load getIoType] eq "INPUT" && [string match "BUF*" [[$repeater getMaster] getName]]} {
+              lappend upper $repeater
+              if {[[$repeater findITerm Y] getNet] ne "NULL"} {
+                lappend nets [[$repeater findITerm Y] getNet]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[llength $ends] == 0} {
+    utl::error FLW 955 "No sinks below the tree of $port."
+  }
+  set points {}
+  foreach iterm $ends {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+    $iterm disconnect
+  }
+  set upper_nets {}
+  foreach inst $upper {
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      lappend upper_nets $out
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net $upper_nets {
+    odb::dbNet_destroy $net
+  }
+
+  set ys [lmap point $points {lindex $point 2}]
+  set lo [tcl::mathfunc::min {*}$ys]
+  set hi [expr {[tcl::mathfunc::max {*}$ys] + 1}]
+  set depth 0
+  while {$hi - $lo > [ord::microns_to_dbu 48.0] * (1 << $depth)} {
+    incr depth
+  }
+  set ::column_buffers($prefix) 0
+  lassign [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] port_box
+  set root [column_buffer $prefix [expr {[$port_box xMin] - [ord::microns_to_dbu 3.0]}] [$port_box yMin]]
+  [$root findITerm A] connect $port_net
+  column_node $prefix [[$root findITerm Y] getNet] {*}[$root getLocation] $lo $hi $depth $points
+  utl::info FLW 956 [format "%s: replaced the tree builder's %d buffers above the leaves with %d along the spine, %d levels, for %d sinks over %.1f um." \
+    $port [llength $upper] $::column_buffers($prefix) [expr {$depth + 1}] [llength $points] [ord::dbu_to_microns [expr {$hi - $lo}]]]
+}
+
+column_tree clk register
+column_tree tck test
+legalize_in_regions
 
 # SRAMs
 # Each SRAM's clock pin joins the net of the nearest leaf buffer of the register tree.
@@ -45,11 +191,7 @@ foreach inst [$block getInsts] {
   lappend tile_pins [list $pin $x $y]
 }
 set tile_pins [lsort -integer -index 2 $tile_pins]
-# ORFS sources this file inside a procedure, so what the procedures share is global.
-set ::block $block
-set ::buffer_master $buffer_master
 set ::trunk_x [expr {[lindex $tile_pins 0 1] + [ord::microns_to_dbu 2.0]}]
-set ::repeater_length [ord::microns_to_dbu 80.0]
 set ::tile_buffers 0
 
 proc tile_buffer {x y} {
@@ -186,7 +328,9 @@ if {$top >= $tiles + $lead} {
 # Each new stage comes after the earlier ones, between them and the tree. While the
 # gap is more than about one and a half folded stages' delay (75 ps), each new stage
 # stands one repeater length (80 um) along the spine from the one before, alternately
-# away from the port and back; the last few stand beside the one before them.
+# away from the port and back; the last few stand beside the one before them. The first
+# stands beside the port, which would otherwise drive the first fold's 80 um: at the
+# sign-off's port driver that net reached 93 ps of slew at SS.
 set fold [expr {min($::repeater_length, [[$block getCoreArea] yMax] - $port_y - [ord::microns_to_dbu 10.0])}]
 set stage_x [expr {$port_x - [ord::microns_to_dbu 1.0]}]
 set early [expr {$top < $tiles + $lead}]
@@ -196,7 +340,7 @@ for {set index 0} {$index < 16 && ($top < $tiles + $lead) == $early && abs($tile
   set side_net [[$stage findITerm Y] getNet]
   set keep {}
   set wire_stage [expr {abs($tiles + $lead - $top) > 75.0}]
-  if {$wire_stage} {
+  if {$wire_stage && $index > 0} {
     incr folded
   }
   set y [expr {$folded % 2 ? $port_y + $fold : $port_y}]

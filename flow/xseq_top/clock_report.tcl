@@ -33,3 +33,4 @@ foreach inst [lsort [get_cells -hierarchical -filter "ref_name == fakeram_256x64
   puts [format "%-34s %8.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 report_clock_skew
+clock_net_slew_report

@@ -73,14 +73,24 @@ proc next_stage {} {
 set stages 0
 utl::info FLW 971 [format "Partitions' registers at %.1f ps at SS and %.1f ps at FF, top's at %.1f and %.1f ps." \
   [tile_arrival slow] [tile_arrival fast] [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
-set top_root {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_balance_(\d+)$} [$inst getName] -> index] &&
-      ($top_root eq {} || $index > [lindex $top_root 0])} {
-    set top_root [list $index [$inst getName]]
+# The top's side ends at the last balancing stage that follows the clock port, or at the
+# register tree's root where the tree stage put its stages on the partitions' side.
+set top_root clkbuf_register_0
+set net [[$block findBTerm clk] getNet]
+while 1 {
+  set next {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "INPUT" && [string match clkbuf_balance_* [[$pin getInst] getName]]} {
+      set next [$pin getInst]
+    }
   }
+  if {$next eq {}} break
+  set top_root [$next getName]
+  set net [[$next findITerm Y] getNet]
 }
-set top_root [lindex $top_root 1]
+if {[$block findInst $top_root] eq "NULL"} {
+  utl::error FLW 975 "No top-side clock root $top_root."
+}
 set tile_root clkbuf_tile_0
 while {[set side [next_stage]] ne {} && $stages < 8} {
   set driver [$block findInst [expr {$side eq "top" ? $top_root : $tile_root}]]

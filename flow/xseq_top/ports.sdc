@@ -103,3 +103,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# electrical limits
+# Every clock net, tree nodes and gate inputs included, at 80 ps (doc/plan.rst, Clock
+# tree): under a tenth of the period at SS. Data nets keep the Liberty limits.
+set_max_transition -clock_path 80 [all_clocks]
