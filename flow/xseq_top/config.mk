@@ -5,8 +5,9 @@ export DESIGN_NICKNAME = xseq_top
 export PLATFORM = asap7
 export FLOW_VARIANT ?= base
 
-# Runs repeat only with a fixed thread count.
-export NUM_CORES = 8
+# Runs repeat only with a fixed thread count. The top's flow runs after the partition's,
+# beside little else, so it takes 12 of the machine's 15 cores.
+export NUM_CORES = 12
 
 TOP_DIR = flow/xseq_top
 

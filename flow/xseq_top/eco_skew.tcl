@@ -15,11 +15,22 @@
 # setup at SS keeps its margin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design 6_skew_in.odb 6_skew_in.sdc
 source flow/xseq_top/extract.tcl
 read_extracted $::env(RESULTS_DIR)/6_1_fill.spef
 report_state "routed"
 set block [ord::get_db_block]
+
+# A step that fails stops the stage with its name, the state it was in and the error.
+set ::state "loading"
+proc step {name body} {
+  set ::state $name
+  set code [catch {uplevel 1 $body} message options]
+  if {$code == 1} {
+    utl::error FLW 988 "Stopped in $name ($::state): $message\n[dict get $options -errorinfo]"
+  }
+  return -code $code $message
+}
 
 proc stem {inst} {
   regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
@@ -85,6 +96,10 @@ proc tile_margins {} {
       [worst -path_delay min -corner fast -to $in] \
       [worst -path_delay max -corner slow -from $out] \
       [worst -path_delay min -corner fast -from $out]]
+    set values [dict get $margins $tile]
+    if {[llength $values] != 4 || [lsearch -not -regexp $values {^-?[0-9.]+(e[-+]?[0-9]+)?$}] >= 0} {
+      error "margins of $tile are not four numbers: $values"
+    }
   }
   return $margins
 }
@@ -122,86 +137,93 @@ foreach inst [$block getInsts] {
 }
 set candidates [lmap name [lsort -dictionary $names] {$block findInst $name}]
 
-set start [tile_margins]
+step "margins before balancing" {
+  set start [tile_margins]
+}
 utl::info FLW 991 [format "Partitions' margins before balancing, score %.1f:%s" [score $start] [margin_text $start]]
 
 # Each buffer's effect in each other flavour is measured alone, then the changes are
 # chosen greedily on the sum of those effects, applied and measured; a second round
 # follows where the measurement differs from that sum by 1 or more.
 for {set round 0} {$round < 2} {incr round} {
-  set base [tile_margins]
-  set effects {}
-  foreach inst $candidates {
-    set own [$inst getMaster]
-    foreach flavour {R L SL} {
-      set master [flavoured $inst $flavour]
-      if {$master eq "NULL" || $master eq $own} continue
-      $inst swapMaster $master
-      set delta {}
-      foreach tile $::tiles {
-        set d {}
-        foreach a [dict get [tile_margins] $tile] b [dict get $base $tile] {
-          lappend d [expr {$a - $b}]
-        }
-        lappend delta $tile $d
-      }
-      $inst swapMaster $own
-      lappend effects [list $inst $master $delta]
-    }
-  }
-  # greedy on the linear model, one flavour a buffer
-  set chosen [dict create]
-  set model $base
-  set best [score $model]
-  while 1 {
-    set pick {}
-    foreach effect $effects {
-      lassign $effect inst master delta
-      set trial $base
-      set trial_chosen [dict merge $chosen [dict create $inst $effect]]
-      dict for {i e} $trial_chosen {
+  step "balancing round $round" {
+    set base [tile_margins]
+    set effects {}
+    foreach inst $candidates {
+      set own [$inst getMaster]
+      foreach flavour {R L SL} {
+        set master [flavoured $inst $flavour]
+        if {$master eq "NULL" || $master eq $own} continue
+        set ::state "balancing round $round, [$inst getName] as [$master getName]"
+        $inst swapMaster $master
+        set delta {}
         foreach tile $::tiles {
-          set values {}
-          foreach v [dict get $trial $tile] d [dict get [lindex $e 2] $tile] {
-            lappend values [expr {$v + $d}]
+          set d {}
+          foreach a [dict get [tile_margins] $tile] b [dict get $base $tile] {
+            lappend d [expr {$a - $b}]
           }
-          dict set trial $tile $values
+          lappend delta $tile $d
+        }
+        $inst swapMaster $own
+        lappend effects [list $inst $master $delta]
+      }
+    }
+    # greedy on the linear model, one flavour a buffer
+    set chosen [dict create]
+    set model $base
+    set best [score $model]
+    while 1 {
+      set pick {}
+      foreach effect $effects {
+        lassign $effect inst master delta
+        set trial $base
+        set trial_chosen [dict merge $chosen [dict create $inst $effect]]
+        dict for {i e} $trial_chosen {
+          foreach tile $::tiles {
+            set values {}
+            foreach v [dict get $trial $tile] d [dict get [lindex $e 2] $tile] {
+              lappend values [expr {$v + $d}]
+            }
+            dict set trial $tile $values
+          }
+        }
+        set s [score $trial]
+        if {$s > $best + 0.5} {
+          set best $s
+          set pick $effect
+          set model $trial
         }
       }
-      set s [score $trial]
-      if {$s > $best + 0.5} {
-        set best $s
-        set pick $effect
-        set model $trial
+      if {$pick eq {}} break
+      dict set chosen [lindex $pick 0] $pick
+    }
+    if {![dict size $chosen]} {
+      utl::info FLW 992 "Round $round: no flavour change improves the partitions' margins."
+      break
+    }
+    set undo {}
+    dict for {inst effect} $chosen {
+      lappend undo $inst [$inst getMaster]
+      $inst swapMaster [lindex $effect 1]
+      utl::info FLW 993 "Round $round: [$inst getName] to [[lindex $effect 1] getName]."
+    }
+    set measured [tile_margins]
+    utl::info FLW 994 [format "Round %d: predicted score %.1f, measured %.1f:%s" $round $best [score $measured] \
+      [margin_text $measured]]
+    if {[score $measured] <= [score $base]} {
+      foreach {inst master} $undo {
+        $inst swapMaster $master
       }
+      utl::warn FLW 995 "Round $round made the partitions' margins no better and is undone."
+      break
     }
-    if {$pick eq {}} break
-    dict set chosen [lindex $pick 0] $pick
+    # A second round only where the sum of single effects missed the measurement.
+    if {abs([score $measured] - $best) < 1.0} break
   }
-  if {![dict size $chosen]} {
-    utl::info FLW 992 "Round $round: no flavour change improves the partitions' margins."
-    break
-  }
-  set undo {}
-  dict for {inst effect} $chosen {
-    lappend undo $inst [$inst getMaster]
-    $inst swapMaster [lindex $effect 1]
-    utl::info FLW 993 "Round $round: [$inst getName] to [[lindex $effect 1] getName]."
-  }
-  set measured [tile_margins]
-  utl::info FLW 994 [format "Round %d: predicted score %.1f, measured %.1f:%s" $round $best [score $measured] \
-    [margin_text $measured]]
-  if {[score $measured] <= [score $base]} {
-    foreach {inst master} $undo {
-      $inst swapMaster $master
-    }
-    utl::warn FLW 995 "Round $round made the partitions' margins no better and is undone."
-    break
-  }
-  # A second round only where the sum of single effects missed the measurement.
-  if {abs([score $measured] - $best) < 1.0} break
 }
-set balanced [tile_margins]
+step "margins after balancing" {
+  set balanced [tile_margins]
+}
 utl::info FLW 996 [format "Partitions' margins after balancing, score %.1f:%s" [score $balanced] [margin_text $balanced]]
 
 # hold inside the top
@@ -217,39 +239,42 @@ proc slow_down {inst} {
   $inst swapMaster [[ord::get_db] findMaster $base[dict get $::slower $flavour]]
   return 1
 }
-set slowed 0
-# Endpoints are kept as pins: a path found before a swap is not read after it.
-set endpoints [lmap path [find_timing_paths -path_delay min -corner fast -slack_max 1.0 -group_path_count 100 \
-                            -endpoint_path_count 1] {get_property $path endpoint}]
-foreach endpoint $endpoints {
-  set cells {}
-  foreach path [find_timing_paths -path_delay min -corner fast -to $endpoint] {
-    foreach point [lrange [get_property $path points] 1 end-1] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set cell [get_cells -of_objects $pin]
-      if {[lsearch -exact $cells $cell] < 0} {
-        lappend cells $cell
+step "hold inside the top" {
+  set slowed 0
+  # Endpoints are kept as pins: a path found before a swap is not read after it.
+  set endpoints [lmap path [find_timing_paths -path_delay min -corner fast -slack_max 1.0 -group_path_count 100 \
+                              -endpoint_path_count 1] {get_property $path endpoint}]
+  foreach endpoint $endpoints {
+    set ::state "hold at [get_full_name $endpoint]"
+    set cells {}
+    foreach path [find_timing_paths -path_delay min -corner fast -to $endpoint] {
+      foreach point [lrange [get_property $path points] 1 end-1] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[lsearch -exact $cells $cell] < 0} {
+          lappend cells $cell
+        }
       }
     }
-  }
-  foreach cell [lreverse $cells] {
-    if {[worst -path_delay min -corner fast -to $endpoint] >= 1.0} break
-    set inst [sta::sta_to_db_inst $cell]
-    set master [$inst getMaster]
-    while {[slow_down $inst]} {
-      if {[worst -path_delay max -corner slow -through [get_pins -of_objects $cell]] < 10.0} {
-        $inst swapMaster $master
-        break
-      }
-      set master [$inst getMaster]
-      incr slowed
+    foreach cell [lreverse $cells] {
       if {[worst -path_delay min -corner fast -to $endpoint] >= 1.0} break
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      while {[slow_down $inst]} {
+        if {[worst -path_delay max -corner slow -through [get_pins -of_objects $cell]] < 10.0} {
+          $inst swapMaster $master
+          break
+        }
+        set master [$inst getMaster]
+        incr slowed
+        if {[worst -path_delay min -corner fast -to $endpoint] >= 1.0} break
+      }
     }
+    utl::info FLW 997 [format "Hold at %s: %.1f ps at FF." [get_full_name $endpoint] [worst -path_delay min -corner fast -to $endpoint]]
   }
-  utl::info FLW 997 [format "Hold at %s: %.1f ps at FF." [get_full_name $endpoint] [worst -path_delay min -corner fast -to $endpoint]]
+  utl::info FLW 998 "$slowed data-path cells moved to a slower flavour for hold."
 }
-utl::info FLW 998 "$slowed data-path cells moved to a slower flavour for hold."
 report_state "balanced"
 
 # Every cell must still be the one that was routed, in some flavour.

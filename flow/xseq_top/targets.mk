@@ -10,11 +10,15 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 TOP_TILE_PLACED = build/xseq_tile/results/asap7/xseq_tile/base/3_place.odb
 
-.PHONY: synth-top floorplan-top place-top place-repair-top ir-top image-top
+.PHONY: synth-top synth-top-netlist floorplan-top place-top place-repair-top ir-top image-top
 .PHONY: abstract-top-provisional clean-top
 
 synth-top:
 	$(TOP_FLOW) synth
+
+# The synthesized netlist alone, which needs no partition view
+synth-top-netlist:
+	$(TOP_FLOW) $(TOP_RESULTS_DIR)/1_2_yosys.v
 
 floorplan-top:
 	$(TOP_FLOW) floorplan
@@ -68,7 +72,7 @@ ci-top-bad:
 	done
 
 # Clock tree, routing and the final database with its GDS
-.PHONY: cts-top route-top final-top clock-report-top image-top-routed
+.PHONY: cts-top route-top final-top clock-report-top image-top-routed eco-skew-repeat
 cts-top:
 	$(TOP_FLOW) cts
 
@@ -97,6 +101,8 @@ final-top:
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xseq_top/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xseq_top/extract_spef.tcl RUN_LOG_NAME_STEM=6_eco_spef && \
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xseq_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt && \
+	  cp $(TOP_ECO_DIR)/6_1_fill.odb $(TOP_ECO_DIR)/6_skew_in.odb && \
+	  cp $(TOP_ECO_DIR)/6_1_fill.sdc $(TOP_ECO_DIR)/6_skew_in.sdc && \
 	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/xseq_top/eco_skew.tcl RUN_LOG_NAME_STEM=6_eco_skew && \
 	  cp $(TOP_ECO_DIR)/6_1_fill.sdc $(TOP_ECO_DIR)/6_final.sdc && \
 	  $(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
@@ -115,3 +121,13 @@ clock-report-top:
 image-top-routed: final-top
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE_ODB=$(TOP_ECO_DIR)/6_final.odb \
 	  TOP_IMAGE=$(abspath doc/images/xseq_top_routed.png) $(TOP_OPENROAD) flow/xseq_top/image.tcl
+
+# The ECO's last step again, on the same input and at the same thread count, in the
+# variant eco_repeat. Its swaps, margins and hold mends must match the first run's.
+TOP_REPEAT_DIR = $(TOP_WORK)/results/asap7/xseq_top/eco_repeat
+eco-skew-repeat:
+	mkdir -p $(TOP_REPEAT_DIR)
+	cp $(TOP_ECO_DIR)/6_skew_in.odb $(TOP_ECO_DIR)/6_skew_in.sdc $(TOP_ECO_DIR)/6_1_fill.spef $(TOP_REPEAT_DIR)/
+	$(TOP_FLOW) FLOW_VARIANT=eco_repeat run RUN_SCRIPT=flow/xseq_top/eco_skew.tcl RUN_LOG_NAME_STEM=6_eco_skew
+	scripts/eco_repeat.sh $(TOP_WORK)/logs/asap7/xseq_top/eco/6_eco_skew.log \
+	  $(TOP_WORK)/logs/asap7/xseq_top/eco_repeat/6_eco_skew.log
