@@ -1,81 +1,45 @@
 #!/usr/bin/env bash
-# Checks of every landing: sign-off groups that need no layout, the flow of both levels
-# through placement with their checks, early sign-off of both levels, and the project's
-# own checks, each also seen to fail on a bad input.
+# Checks of every landing: sign-off groups that need no layout, the partition's flow
+# through placement with its checks, early sign-off of both levels (the top on its
+# synthesized netlist), the four-state reset simulation and the placed partition's scan
+# shift, each check also seen to fail on a bad input. The top's placement and its checks
+# run in make signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-missed=()
+logs=build/ci_steps
+source scripts/steps.sh
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "--- pass: $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    missed+=("$name")
-    echo "--- FAIL: $name ($((SECONDS - start)) s)"
-  fi
-}
-
-# a check that must fail on its bad input
-fails() {
-  if "$@"; then
-    echo "the check passed on a bad input: $*"
-    return 1
-  fi
-  return 0
-}
-
-jobs=${CI_JOBS:-8}
-
-# sign-off groups that need only the sources
-step "signoff xseq_tile: lock, design, bench, coverage, mutants" \
-  signoff run signoff/xseq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j "$jobs"
-step "signoff xseq_top: lock, design, bench, coverage, mutants" \
-  signoff run signoff/xseq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j "$jobs"
-
-# four-state reset simulation
-step "four-state reset simulation" tests/xprop/run.sh
-step "four-state reset simulation fails without reset" tests/xprop/run.sh --bad
-
-# partition flow through global placement, with the flow and floorplan checks
-step "xseq_tile flow through placement and its checks" make --no-print-directory ci-tile-place
-step "xseq_tile checks fail on bad inputs" make --no-print-directory ci-tile-bad
-
-# scan shift through every chain of the placed partition
+jobs=${CI_JOBS:-4}
 tile_placed=build/xseq_tile/results/asap7/xseq_tile/base/3_place.odb
-step "scan shift simulation of xseq_tile" scripts/scan_shift/run.sh tile "$tile_placed"
-step "scan shift simulation fails on broken chains" scripts/scan_shift/run.sh --bad tile "$tile_placed"
 
-# partition views, then the top's synthesis on them
-step "xseq_tile abstract views" make --no-print-directory abstract-tile-placed
-step "xseq_top synthesis" make --no-print-directory synth-top
+# Sign-off groups that need only the sources, the reset simulation and the top's
+# synthesis run beside the partition's flow.
+start "signoff xseq_tile: lock, design, bench, coverage, mutants" \
+  signoff run signoff/xseq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j "$jobs"
+start "signoff xseq_top: lock, design, bench, coverage, mutants" \
+  signoff run signoff/xseq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j "$jobs"
+start "four-state reset simulation, and without reset" bash -c "tests/xprop/run.sh && ! tests/xprop/run.sh --bad"
+start "xseq_top synthesized netlist" make --no-print-directory synth-top-netlist
+start "xseq_tile flow through placement, its checks, and the checks on bad inputs" bash -c "
+  make --no-print-directory ci-tile-place &&
+  make --no-print-directory ci-tile-bad &&
+  make --no-print-directory abstract-tile-placed"
+finish
 
-# top flow through placement on the partition's placed views, with its checks
-top_placed=build/xseq_top/results/asap7/xseq_top/base/3_place.odb
-step "xseq_top flow through placement and its checks" \
-  bash -c "make --no-print-directory place-top && make --no-print-directory check-top-floorplan"
-step "xseq_top checks fail on bad inputs" make --no-print-directory ci-top-bad
-step "scan shift simulation of xseq_top" scripts/scan_shift/run.sh top "$top_placed" "$tile_placed"
-step "scan shift simulation of xseq_top fails on broken chains" \
-  scripts/scan_shift/run.sh --bad top "$top_placed" "$tile_placed"
-
-# early sign-off of both levels
-step "signoff --early xseq_tile" \
+# on the placed partition and the top's netlist
+start "scan shift simulation of xseq_tile, and on broken chains" bash -c "
+  scripts/scan_shift/run.sh tile $tile_placed && ! scripts/scan_shift/run.sh --bad tile $tile_placed"
+start "signoff --early xseq_tile" \
   signoff run signoff/xseq_tile.toml --early "$tile_placed" --out build/signoff/ci_tile_early -j "$jobs"
-step "signoff --early xseq_top" \
-  signoff run signoff/xseq_top.toml --early build/xseq_top/results/asap7/xseq_top/base/1_2_yosys.v --out build/signoff/ci_top_early -j "$jobs"
+start "signoff --early xseq_top" \
+  signoff run signoff/xseq_top.toml --early build/xseq_top/results/asap7/xseq_top/base/1_2_yosys.v \
+  --out build/signoff/ci_top_early -j "$jobs"
+finish
 
 echo
 for name in "${missed[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(((SECONDS - started) / 60)) minutes"
 [ "$failed" -eq 0 ]

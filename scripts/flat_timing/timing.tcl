@@ -237,6 +237,48 @@ foreach {side label} {max setup min hold} {
   puts $summary [format "partition flops to bank_req,      %-5s %s" $label [worst_line $outward]]
 }
 
+# Each partition's bank port window: its bank responses and requests on their own, and
+# the clock latency of the partition flop at the end of the worst response path
+proc worst_path {arguments} {
+  set paths [find_timing_paths {*}$arguments -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  return [lindex $paths 0]
+}
+if {$clock_tree_built} {
+  puts $summary "\nbank port by partition, ps: response setup, hold; request setup, hold; clock at the response flop"
+  for {set t 0} {$t < 8} {incr t} {
+    set responses [get_pins -quiet u_tile$t/bank_rsp_data*]
+    set requests [get_pins -quiet u_tile$t/bank_req_*]
+    if {[llength $responses] == 0 || [llength $requests] == 0} {
+      lappend problems "no bank port pins on u_tile$t"
+      continue
+    }
+    set figures {}
+    set latency {}
+    foreach {side arguments} [list max [list -from $bank_inputs -through $responses] \
+                                   min [list -from $bank_inputs -through $responses] \
+                                   max [list -through $requests -to $bank_outputs] \
+                                   min [list -through $requests -to $bank_outputs]] {
+      set path [worst_path [concat -path_delay $side $arguments]]
+      if {$path eq {}} {
+        lappend problems "no bank port path on u_tile$t"
+        break
+      }
+      lappend figures [get_property $path slack]
+      if {$latency eq {} && $side eq "max"} {
+        set flop [get_cells -of_objects [get_property $path endpoint]]
+        set clock_pin [get_pins -of_objects $flop -filter "is_clock"]
+        set latency [get_property [lindex $clock_pin 0] arrival_max_rise]
+      }
+    }
+    if {[llength $figures] == 4} {
+      puts $summary [format "  u_tile%d %8.1f %8.1f %8.1f %8.1f %8.1f" $t {*}$figures $latency]
+    }
+  }
+}
+
 set worst_file [open $work/setup_worst.rpt]
 puts $summary "\nworst setup paths\n[read $worst_file]"
 close $worst_file
