@@ -16,7 +16,7 @@ top_final=build/xseq_top/results/asap7/xseq_top/eco/6_final.odb
 
 # partition to GDS and its views, beside the top's synthesis
 start "xseq_tile to GDS and its views" make --no-print-directory abstract-tile
-start "xseq_top synthesis" make --no-print-directory synth-top
+start "xseq_top synthesized netlist" make --no-print-directory synth-top-netlist
 finish
 
 # top to GDS, beside the partition's sign-off and checks
