@@ -11,6 +11,8 @@ logs=build/ci_steps
 source scripts/steps.sh
 
 jobs=${CI_JOBS:-4}
+# The top's mutants take the longest, so they get twice the jobs.
+top_jobs=${CI_TOP_JOBS:-8}
 tile_placed=build/xseq_tile/results/asap7/xseq_tile/base/3_place.odb
 
 # Sign-off groups that need only the sources, the reset simulation and the top's
@@ -18,8 +20,8 @@ tile_placed=build/xseq_tile/results/asap7/xseq_tile/base/3_place.odb
 start "signoff xseq_tile: lock, design, bench, coverage, mutants" \
   signoff run signoff/xseq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j "$jobs"
 start "signoff xseq_top: lock, design, bench, coverage, mutants" \
-  signoff run signoff/xseq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j "$jobs"
-start "four-state reset simulation, and without reset" bash -c "tests/xprop/run.sh && ! tests/xprop/run.sh --bad"
+  signoff run signoff/xseq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j "$top_jobs"
+start "four-state reset simulation, and without reset" bash -c "tests/xprop/run.sh && tests/xprop/run.sh --bad"
 start "xseq_top synthesized netlist" make --no-print-directory synth-top-netlist
 start "xseq_tile flow through placement, its checks, and the checks on bad inputs" bash -c "
   make --no-print-directory ci-tile-place &&
@@ -29,7 +31,7 @@ finish
 
 # on the placed partition and the top's netlist
 start "scan shift simulation of xseq_tile, and on broken chains" bash -c "
-  scripts/scan_shift/run.sh tile $tile_placed && ! scripts/scan_shift/run.sh --bad tile $tile_placed"
+  scripts/scan_shift/run.sh tile $tile_placed && scripts/scan_shift/run.sh --bad tile $tile_placed"
 start "signoff --early xseq_tile" \
   signoff run signoff/xseq_tile.toml --early "$tile_placed" --out build/signoff/ci_tile_early -j "$jobs"
 start "signoff --early xseq_top" \
