@@ -134,29 +134,59 @@ module xseq_top_model (
   logic       snapshot_toggle;
   logic [7:0] bist_status_tck [2];
 
-  // core state
-  logic          ingress_previous;
+  // port registers
+  // A word or sync_start at the ports in cycle c acts in core cycle c + 1,
+  // which puts the flush of c at c + 2 and a COMMIT's first offer at c + 6.
+  logic        ingress_seen;
+  logic        ingress_before;
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic        port_sync;
+
+  always_ff @(posedge clk) begin
+    ingress_seen <= ingress_valid;
+    ingress_before <= ingress_seen;
+  end
+
+  // decoder
   packet_state_t packet_state;
   logic [2:0]    packet_tile;
   logic [7:0]    packet_word;
+  logic          write_pending;
+  logic [1:0]    write_sram;
+  logic [7:0]    write_address;
+  logic [63:0]   write_word;
 
-  logic [7:0] loaded;
-  logic [6:0] program_count [8];
-  logic [6:0] next_read [8];
-  logic [6:0] handed [8];
-  logic [7:0] stage_valid;
-  logic [7:0] stage_half;
-  logic [127:0] stage_data [8];
-  logic [3:0] read_turn;
-  logic [1:0] since_handover [8];
-  logic [1:0] since_flush [8];
-  logic [1:0] restart_hold;
+  // programs and links
+  logic [7:0]   loaded;
+  logic [6:0]   program_count [8];
+  logic [6:0]   next_index [8];
+  logic [7:0]   in_flight;
+  logic [7:0]   ready_before;
+  logic [7:0]   taken_before;
 
+  // SRAM reads
+  // An open pair waits for its odd word, which lands on the link two cycles
+  // after it is read.
+  logic [3:0]   pair_open;
+  logic [3:0]   pair_tile;
+  logic [5:0]   pair_index [4];
+  logic [63:0]  pair_even [4];
+  logic [3:0]   last_turn;
+  logic [3:0]   odd_valid [2];
+  logic [3:0]   odd_tile [2];
+  logic [127:0] odd_data [2][4];
+
+  // exchange
   logic       exchange_running;
   logic [7:0] participant;
-  logic [1:0] start_pipe;
+  logic       start_seen;
+  logic       visible;
 
+  // BIST
   logic       bist_busy;
+  logic       bist_issuing;
+  logic [1:0] bist_drain;
   logic       bist_done;
   logic       bist_pass;
   logic       bist_refused;
@@ -181,6 +211,7 @@ module xseq_top_model (
     logic          payload;
     logic [3:0]    opcode;
     logic [2:0]    tile_index;
+    logic [7:0]    member;
     logic          drop;
     logic          error;
     logic          clear;
@@ -188,55 +219,66 @@ module xseq_top_model (
     logic [7:0]    sync_ignored_next;
     logic [7:0]    packet_error_next;
     logic          start;
+    logic          ignored;
     logic          request_event;
-    logic [7:0]    flush_next;
+    logic          accept;
+    logic [7:0]    cancel;
     logic [7:0]    loaded_next;
-    logic [3:0]    sram_written;
-    logic          all_done;
+    logic [3:0]    port_busy;
+    logic [7:0]    eligible;
+    logic [7:0]    part_done;
+    logic [7:0]    link_load;
+    logic          finish;
+    logic          visible_next;
+    logic [16:0]   count_next;
     logic          bist_read_element;
     logic          bist_write_element;
     logic [63:0]   bist_expect;
     logic [63:0]   bist_write_value;
     logic [7:0]    bist_index;
     logic [3:0]    bist_fail_now;
-    int            sram;
-    int            tile_a;
-    int            tile_b;
-    int            chosen;
-    logic [7:0]    address;
+    int            pick;
+    int            tile_even;
+    int            tile_odd;
     logic [223:0]  live_status;
 
-    ingress_previous <= ingress_valid;
     request_sync <= {request_sync[0], bist_request};
     snapshot_sync <= {snapshot_sync[0], snapshot_toggle};
 
     if (!core_rst_n) begin
+      port_valid <= 1'b0;
+      port_data <= '0;
+      port_sync <= 1'b0;
       packet_state <= PACKET_NONE;
       packet_tile <= '0;
       packet_word <= '0;
+      write_pending <= 1'b0;
       loaded <= '0;
-      stage_valid <= '0;
-      stage_half <= '0;
+      in_flight <= '0;
+      ready_before <= '0;
+      taken_before <= '0;
+      pair_open <= '0;
+      pair_tile <= '0;
+      last_turn <= '1;
+      odd_valid[0] <= '0;
+      odd_valid[1] <= '0;
       desc_valid <= '0;
       desc_flush <= '0;
-      read_turn <= '0;
-      restart_hold <= '0;
       for (int t = 0; t < 8; t++) begin
         program_count[t] <= '0;
-        next_read[t] <= '0;
-        handed[t] <= '0;
-        since_handover[t] <= 2'd3;
-        since_flush[t] <= 2'd3;
+        next_index[t] <= '0;
         desc_data[t] <= '0;
-        stage_data[t] <= '0;
       end
       exchange_running <= 1'b0;
       participant <= '0;
-      start_pipe <= '0;
+      start_seen <= 1'b0;
+      visible <= 1'b0;
       slot_active <= 1'b0;
       slot_count <= '0;
       sync_done <= 1'b0;
       bist_busy <= 1'b0;
+      bist_issuing <= 1'b0;
+      bist_drain <= '0;
       bist_done <= 1'b0;
       bist_pass <= 1'b0;
       bist_refused <= 1'b0;
@@ -251,32 +293,46 @@ module xseq_top_model (
       packet_error_count <= '0;
       status_error <= 1'b0;
     end else begin
-      header = ingress_valid && !ingress_previous;
-      payload = ingress_valid && ingress_previous;
-      opcode = ingress_data[63:60];
-      flush_next = '0;
+      port_valid <= ingress_valid;
+      port_data <= ingress_data;
+      port_sync <= sync_start;
+
+      header = port_valid && !ingress_before;
+      payload = port_valid && ingress_before;
+      opcode = port_data[63:60];
+      member = exchange_running ? participant : 8'd0;
+      cancel = '0;
       loaded_next = loaded;
-      sram_written = '0;
       drop = 1'b0;
       error = 1'b0;
 
+      // SRAM port: BIST, then the write taken in the cycle before, then reads
+      port_busy = '0;
+      if (write_pending) begin
+        program_memory[write_sram][write_address] <= write_word;
+        port_busy[write_sram] = 1'b1;
+      end
+      write_pending <= 1'b0;
+      if (bist_issuing)
+        port_busy = '1;
+
       // configuration decoder
       if (header) begin
-        tile_index = ingress_data[58:56];
+        tile_index = port_data[58:56];
         packet_tile <= tile_index;
-        packet_word <= {1'b0, ingress_data[54:48]};
+        packet_word <= {1'b0, port_data[54:48]};
         if (opcode == OPCODE_WRITE) begin
           packet_state <= PACKET_WRITE;
         end else if (opcode == OPCODE_COMMIT) begin
           packet_state <= PACKET_CONTROL;
-          if (ingress_data[38:32] > 7'd64)
+          if (port_data[38:32] > 7'd64)
             error = 1'b1;
-          else if (bist_busy || (exchange_running && participant[tile_index]))
+          else if (bist_busy || member[tile_index])
             drop = 1'b1;
           else begin
             loaded_next[tile_index] = 1'b1;
-            flush_next[tile_index] = 1'b1;
-            program_count[tile_index] <= ingress_data[38:32];
+            cancel[tile_index] = 1'b1;
+            program_count[tile_index] <= port_data[38:32];
           end
         end else if (opcode == OPCODE_CLEAR) begin
           packet_state <= PACKET_CONTROL;
@@ -289,13 +345,15 @@ module xseq_top_model (
           tile_index = packet_tile;
           if (packet_word > 8'd127)
             error = 1'b1;
-          else if (bist_busy || (exchange_running && (participant[{tile_index[2:1], 1'b0}] || participant[{tile_index[2:1], 1'b1}])))
+          else if (bist_busy || member[{tile_index[2:1], 1'b0}] || member[{tile_index[2:1], 1'b1}])
             drop = 1'b1;
           else begin
-            program_memory[tile_index[2:1]][{tile_index[0], packet_word[6:0]}] <= ingress_data;
-            sram_written[tile_index[2:1]] = 1'b1;
+            write_pending <= 1'b1;
+            write_sram <= tile_index[2:1];
+            write_address <= {tile_index[0], packet_word[6:0]};
+            write_word <= port_data;
             loaded_next[tile_index] = 1'b0;
-            flush_next[tile_index] = 1'b1;
+            cancel[tile_index] = 1'b1;
           end
           if (packet_word <= 8'd127)
             packet_word <= packet_word + 8'd1;
@@ -305,27 +363,32 @@ module xseq_top_model (
       end
 
       // exchange start and BIST request
-      start = sync_start && !exchange_running && !bist_busy;
+      start = port_sync && !exchange_running && !bist_busy;
+      ignored = port_sync && bist_busy;
       request_event = request_sync[1] && !request_seen;
       request_seen <= request_sync[1];
+      accept = 1'b0;
 
       if (request_event) begin
-        if (!exchange_running && !ingress_valid && !ingress_previous && !bist_busy && !start) begin
+        if (!exchange_running && !port_valid && !bist_busy && !start) begin
+          accept = 1'b1;
           bist_busy <= 1'b1;
+          bist_issuing <= 1'b1;
           bist_refused <= 1'b0;
+          bist_pass <= 1'b0;
           bist_failed <= '0;
           bist_element <= '0;
           bist_address <= '0;
           bist_step <= 1'b0;
           loaded_next = '0;
-          flush_next = '1;
+          cancel = '1;
         end else begin
           bist_refused <= 1'b1;
         end
       end
 
-      // March C- on all four SRAMs
-      if (bist_busy) begin
+      // March C- on all four SRAMs, then three cycles until the result stands
+      if (bist_issuing) begin
         bist_index = (bist_element == 3'd3 || bist_element == 3'd4) ? ~bist_address : bist_address;
         bist_read_element = (bist_element != 3'd0) && !bist_step;
         bist_write_element = (bist_element == 3'd0) || bist_step;
@@ -344,9 +407,8 @@ module xseq_top_model (
           bist_address <= bist_address + 8'd1;
           if (bist_address == 8'd255) begin
             if (bist_element == 3'd5) begin
-              bist_busy <= 1'b0;
-              bist_done <= 1'b1;
-              bist_pass <= (bist_failed | bist_fail_now) == '0;
+              bist_issuing <= 1'b0;
+              bist_drain <= 2'd3;
             end else begin
               bist_element <= bist_element + 3'd1;
             end
@@ -354,16 +416,23 @@ module xseq_top_model (
         end else begin
           bist_step <= 1'b1;
         end
+      end else if (bist_drain != 2'd0) begin
+        bist_drain <= bist_drain - 2'd1;
+        if (bist_drain == 2'd1) begin
+          bist_busy <= 1'b0;
+          bist_done <= 1'b1;
+          bist_pass <= bist_failed == '0;
+        end
       end
 
-      // counters, cleared before this cycle's events count
+      // counts, cleared before this cycle's events count
       clear = header && opcode == OPCODE_CLEAR;
       write_drop_next = clear ? 8'd0 : write_drop_count;
       sync_ignored_next = clear ? 8'd0 : sync_ignored_count;
       packet_error_next = clear ? 8'd0 : packet_error_count;
       if (drop && write_drop_next != 8'd255)
         write_drop_next = write_drop_next + 8'd1;
-      if (sync_start && bist_busy && sync_ignored_next != 8'd255)
+      if (ignored && sync_ignored_next != 8'd255)
         sync_ignored_next = sync_ignored_next + 8'd1;
       if (error && packet_error_next != 8'd255)
         packet_error_next = packet_error_next + 8'd1;
@@ -371,108 +440,105 @@ module xseq_top_model (
       sync_ignored_count <= sync_ignored_next;
       packet_error_count <= packet_error_next;
 
-      // slot timer and end of exchange
-      start_pipe <= {start_pipe[0], start};
-      sync_done <= 1'b0;
-      // The members are the tiles loaded before this cycle's configuration
-      // word, which is applied first and may leave a member with no program.
+      // end of each member's part
+      // tile_idle describes the cycle before, so a handover in that cycle
+      // keeps the part open.
+      for (int t = 0; t < 8; t++) begin
+        part_done[t] = (!loaded[t] || next_index[t] == program_count[t]) && !in_flight[t]
+                       && !desc_valid[t] && !taken_before[t] && tile_idle[t];
+      end
+      finish = visible && ((part_done | ~member) == 8'hFF);
+
+      // slot timer
+      start_seen <= start;
+      sync_done <= finish;
       if (start) begin
         exchange_running <= 1'b1;
         participant <= loaded;
-      end
-      if (start_pipe[1]) begin
-        slot_active <= 1'b1;
-        slot_count <= '0;
-      end else if (slot_active && slot_count != '1) begin
-        slot_count <= slot_count + 17'd1;
-      end
-
-      // tile_idle describes the cycle before, so a handover or flush must be
-      // at least that old before an idle tile counts as finished.
-      all_done = 1'b1;
-      for (int t = 0; t < 8; t++) begin
-        if (participant[t]) begin
-          if (loaded[t] && handed[t] != program_count[t])
-            all_done = 1'b0;
-          if (desc_valid[t] || stage_valid[t] || stage_half[t])
-            all_done = 1'b0;
-          if (!tile_idle[t] || since_handover[t] == 2'd0 || since_flush[t] < 2'd2)
-            all_done = 1'b0;
-        end
-      end
-
-      if (exchange_running && slot_active && !start_pipe[1] && all_done) begin
+      end else if (sync_done) begin
         exchange_running <= 1'b0;
         participant <= '0;
-        slot_active <= 1'b0;
-        sync_done <= 1'b1;
-        restart_hold <= 2'd3;
-        for (int t = 0; t < 8; t++) begin
-          next_read[t] <= '0;
-          handed[t] <= '0;
-        end
-      end else if (restart_hold != 2'd0) begin
-        restart_hold <= restart_hold - 2'd1;
       end
+      if (start_seen) begin
+        visible_next = 1'b1;
+        count_next = '0;
+      end else begin
+        visible_next = visible && !finish;
+        count_next = visible ? slot_count + 17'd1 : slot_count;
+      end
+      visible <= visible_next;
+      slot_active <= visible_next;
+      slot_count <= count_next;
 
-      // distributor: link transfers
+      // reads: a tile is read when it has no read in flight and its link is
+      // empty, or has just been offered with desc_ready high the cycle before
       for (int t = 0; t < 8; t++) begin
-        if (since_handover[t] != 2'd3)
-          since_handover[t] <= since_handover[t] + 2'd1;
-        if (since_flush[t] != 2'd3)
-          since_flush[t] <= since_flush[t] + 2'd1;
-        if (desc_valid[t] && desc_ready[t]) begin
-          handed[t] <= handed[t] + 7'd1;
-          since_handover[t] <= 2'd0;
-          desc_valid[t] <= 1'b0;
-        end
-        if ((!desc_valid[t] || desc_ready[t]) && stage_valid[t] && restart_hold == 2'd0) begin
-          desc_valid[t] <= 1'b1;
-          desc_data[t] <= stage_data[t];
-          stage_valid[t] <= 1'b0;
-        end
+        eligible[t] = loaded[t] && (!exchange_running || participant[t]) && next_index[t] != program_count[t]
+                      && !in_flight[t] && (!desc_valid[t] || (ready_before[t] && !taken_before[t]));
       end
 
-      // distributor: SRAM reads, after BIST and configuration writes
+      // odd words landing on the links
+      link_load = '0;
       for (int k = 0; k < 4; k++) begin
-        tile_a = 2 * k + read_turn[k];
-        tile_b = 2 * k + 1 - read_turn[k];
-        chosen = -1;
-        if (!bist_busy && !sram_written[k] && restart_hold == 2'd0) begin
-          if (loaded[tile_a] && next_read[tile_a] < program_count[tile_a] && !stage_valid[tile_a]
-              && !(exchange_running && !participant[tile_a]))
-            chosen = tile_a;
-          else if (loaded[tile_b] && next_read[tile_b] < program_count[tile_b] && !stage_valid[tile_b]
-              && !(exchange_running && !participant[tile_b]))
-            chosen = tile_b;
+        pick = 2 * k + int'(odd_tile[1][k]);
+        if (odd_valid[1][k] && !cancel[pick]) begin
+          link_load[pick] = 1'b1;
+          desc_data[pick] <= odd_data[1][k];
         end
-        if (chosen >= 0) begin
-          read_turn[k] <= (chosen == 2 * k);
-          address = {chosen[0], next_read[chosen][5:0], stage_half[chosen]};
-          if (!stage_half[chosen]) begin
-            stage_data[chosen][63:0] <= read_memory(k, address);
-            stage_half[chosen] <= 1'b1;
-          end else begin
-            stage_data[chosen][127:64] <= read_memory(k, address);
-            stage_half[chosen] <= 1'b0;
-            stage_valid[chosen] <= 1'b1;
-            next_read[chosen] <= next_read[chosen] + 7'd1;
+        odd_valid[1][k] <= odd_valid[0][k] && !cancel[2 * k + int'(odd_tile[0][k])];
+        odd_tile[1][k] <= odd_tile[0][k];
+        odd_data[1][k] <= odd_data[0][k];
+        odd_valid[0][k] <= 1'b0;
+      end
+
+      // each SRAM serves its two tiles in turn
+      for (int k = 0; k < 4; k++) begin
+        tile_even = 2 * k;
+        tile_odd = 2 * k + 1;
+        if (!port_busy[k] && pair_open[k]) begin
+          pick = 2 * k + int'(pair_tile[k]);
+          odd_valid[0][k] <= !cancel[pick];
+          odd_tile[0][k] <= pair_tile[k];
+          odd_data[0][k] <= {read_memory(k, {pair_tile[k], pair_index[k], 1'b1}), pair_even[k]};
+          pair_open[k] <= 1'b0;
+        end else if (!port_busy[k] && (eligible[tile_even] || eligible[tile_odd])) begin
+          if (eligible[tile_even] && eligible[tile_odd])
+            pick = last_turn[k] ? tile_even : tile_odd;
+          else
+            pick = eligible[tile_odd] ? tile_odd : tile_even;
+          pair_open[k] <= !cancel[pick];
+          pair_tile[k] <= pick[0];
+          pair_index[k] <= next_index[pick][5:0];
+          pair_even[k] <= read_memory(k, {pick[0], next_index[pick][5:0], 1'b0});
+          last_turn[k] <= pick[0];
+          if (!cancel[pick]) begin
+            in_flight[pick] <= 1'b1;
+            next_index[pick] <= next_index[pick] + 7'd1;
           end
+        end else if (cancel[2 * k + int'(pair_tile[k])]) begin
+          pair_open[k] <= 1'b0;
         end
       end
 
-      // flushes discard everything on the way to the tile
+      // links
       for (int t = 0; t < 8; t++) begin
-        if (flush_next[t]) begin
+        if (link_load[t])
+          in_flight[t] <= 1'b0;
+        if (link_load[t])
+          desc_valid[t] <= 1'b1;
+        else if (desc_ready[t])
           desc_valid[t] <= 1'b0;
-          stage_valid[t] <= 1'b0;
-          stage_half[t] <= 1'b0;
-          next_read[t] <= '0;
-          handed[t] <= '0;
-          since_flush[t] <= 2'd0;
+        if (sync_done)
+          next_index[t] <= '0;
+        if (cancel[t]) begin
+          desc_valid[t] <= 1'b0;
+          in_flight[t] <= 1'b0;
+          next_index[t] <= '0;
         end
       end
-      desc_flush <= flush_next;
+      ready_before <= desc_ready;
+      taken_before <= desc_valid & desc_ready;
+      desc_flush <= cancel;
       loaded <= loaded_next;
 
       // status

@@ -245,6 +245,8 @@ module xseq_top_tb;
         end
         if (dut_sync_done != model_sync_done)
           report_mismatch("sync_done", 0, 64'(model_sync_done), 64'(dut_sync_done));
+        if (dut_status_error != model_status_error)
+          report_mismatch("status_error", 0, 64'(model_status_error), 64'(dut_status_error));
         for (int p = 0; p < 32; p++) begin
           if (dut_bank_req_valid[p] != model_bank_req_valid[p])
             report_mismatch("bank_req_valid", p, 64'(model_bank_req_valid[p]), 64'(dut_bank_req_valid[p]));
@@ -252,6 +254,16 @@ module xseq_top_tb;
             report_mismatch("bank_req_addr", p, 64'(model_bank_req_addr[14*p +: 14]), 64'(dut_bank_req_addr[14*p +: 14]));
         end
       end
+    end
+  end
+
+  // cycles in which the model's link offers a descriptor that its tile refuses
+  int link_stall_cycles [8];
+
+  always @(negedge clk) begin
+    for (int t = 0; t < 8; t++) begin
+      if (monitor_on && u_model.desc_valid[t] && !u_model.desc_ready[t])
+        link_stall_cycles[t]++;
     end
   end
 
@@ -891,8 +903,7 @@ module xseq_top_tb;
   // opened, so the walker skips two words a cycle. Each one waits in the
   // tile's queue behind four parked walks on lane 1 and takes the walker of
   // the walk that ends first, which moves the late loads through all four
-  // walkers. The interface leaves open how far ahead the distributor reads,
-  // so no load here may wait for it, and the tile alone sets each load time.
+  // walkers. Here the tile sets each load time.
   function automatic void late_program(output logic [127:0] descriptors[$]);
     int shapes [16][3];
     int park;
@@ -918,6 +929,22 @@ module xseq_top_tb;
       next_start = start + words;
       descriptors.push_back(clean_walk(park * (k + 4), park, 1));
     end
+  endfunction
+
+  // Four parked walks on lane 1 hold the walkers, and the queue and the link
+  // fill behind them before the exchange, so the link stalls while the
+  // distributor holds the rest. Once the first walk ends, single words on
+  // lane 0 load as fast as the distributor hands them over. Their slots climb
+  // by three while the handovers come every four cycles, so the first words
+  // are sent and the later ones are late and skipped, and the change falls
+  // where the distributor's timing puts it.
+  function automatic void stalled_program(int offset, output logic [127:0] descriptors[$]);
+    descriptors = {};
+    for (int p = 0; p < 4; p++)
+      descriptors.push_back(clean_walk(24 * p, 24, 1));
+    for (int j = 0; j < 24; j++)
+      descriptors.push_back(make_descriptor($urandom(), $urandom(), $urandom(), $urandom(), 1, 1, 1,
+                                            24 + offset + 3 * j, 0, $urandom_range(0, 127)));
   endfunction
 
   // Four walks of 40 words in one bank, so all four walkers slip past their
@@ -947,6 +974,8 @@ module xseq_top_tb;
 
   // An exchange whose words may be skipped: the per-cycle comparison with the
   // model checks it, and the counts come from the model for STATUS.
+  int lane_words [16];
+
   task automatic run_skipping_exchange(string label);
     int words;
     int underruns;
@@ -957,6 +986,9 @@ module xseq_top_tb;
       fail($sformatf("%s: no sync_done", label));
     wait_cycles(20);
     words = lane_records.size();
+    lane_words = '{default: 0};
+    foreach (lane_records[i])
+      lane_words[lane_records[i].lane]++;
     lane_records.delete();
     sync_done_cycles.delete();
     underruns = 0;
@@ -1429,7 +1461,49 @@ module xseq_top_tb;
     read_idcode("in the first tck cycle after trst_n");
     wait_cycles(200);
     check_bist_status("after trst_n in a BIST_CTRL shift", 0, 0, -1, -1, -1);
-    check_status_error("after trst_n");
+
+    // a start request that trst_n clears before the core samples it
+    cut_bist_request();
+    wait_cycles(200);
+    check_bist_status("after a start request cut by trst_n", 0, 0, -1, 0, -1);
+    start_exchange();
+    verify_exchange("exchange after the cut start request");
+    wait_cycles(100);
+    book_rejects_again();
+    check_status("after the cut start request");
+  endtask
+
+  // Update-DR of a BIST_CTRL one raises the start request on its falling tck
+  // edge, and trst_n falls before the next rising clk edge. Pause-DR waits
+  // until that falling edge lands at least 0.1 ns after a clk edge and 0.3 ns
+  // before the next one, so no clk edge can meet the request.
+  task automatic cut_bist_request();
+    real fall_ns;
+    real since_rise_ns;
+    real to_rise_ns;
+    logic dut_bit;
+    logic model_bit;
+    tap_ir(IR_BIST_CTRL);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b1, 1'b1, dut_bit, model_bit);
+    tap_move(1'b0);
+    do begin
+      tap_move(1'b0);
+      fall_ns = $realtime + 5.0 * TCK_HALF_NS;
+      since_rise_ns = fall_ns - last_rise_ns - period_ns * $floor((fall_ns - last_rise_ns) / period_ns);
+      to_rise_ns = period_ns - since_rise_ns;
+    end while (since_rise_ns < 0.1 || to_rise_ns < 0.3);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    @(negedge tck);
+    tms = 1'b1;
+    #(to_rise_ns / 2.0);
+    trst_n = 1'b0;
+    #(5.0);
+    trst_n = 1'b1;
+    tap_idle(1);
   endtask
 
   // New descriptors 2 to 4 for tile 0, new tags in the odd words of tile 1,
@@ -1503,7 +1577,6 @@ module xseq_top_tb;
     int bist_wins;
     watchdog_cycles = 120000;
     power_on_reset();
-    compare_on = 1'b0;
     exchange_wins = 0;
     bist_wins = 0;
     tap_ir(IR_BIST_CTRL);
@@ -1699,6 +1772,23 @@ module xseq_top_tb;
     end
     wait_cycles(100);
     check_status("after the late loads");
+
+    // links stalled behind full queues
+    for (int t = 0; t < 8; t++) begin
+      stalled_program(t % 4, descriptors);
+      load_program(t, descriptors);
+    end
+    wait_cycles(600);
+    link_stall_cycles = '{default: 0};
+    run_skipping_exchange("stalled links");
+    for (int t = 0; t < 8; t++) begin
+      $display("stalled links: tile %0d link stalled %0d cycles, %0d words on lane 0, %0d skipped", t,
+               link_stall_cycles[t], lane_words[2 * t], expect_underrun[t]);
+      if (link_stall_cycles[t] < 20 || lane_words[2 * t] == 0 || expect_underrun[t] == 0)
+        fail($sformatf("stalled links: tile %0d needs a stalled link, lane 0 words and skips", t));
+    end
+    wait_cycles(100);
+    check_status("after the stalled links");
 
     // walkers that meet at the banks
     for (int t = 0; t < 8; t++) begin
