@@ -139,11 +139,13 @@ yet.
        the partition about 190 ps, a port delay of 661 ps in its own timing.
        The top's tree is built to the partition's insertion delay to keep the
        unshared branches short.
-     - Flat timing across the hierarchy at SS and FF on run top-eco-5
-       (``scripts/flat_timing/run.sh``): bank responses into the partitions
-       +14.6 ps of setup at SS and +3.5 ps of hold at FF. The branches still
-       share only the clock port; the partitions' pins are balanced among
-       themselves to 12 ps at SS by threshold voltage (run record top-eco-5).
+     - Flat timing across the hierarchy at SS and FF (``scripts/flat_timing/run.sh``):
+       on run top-eco-5 bank responses into the partitions kept +14.6 ps of
+       setup at SS and +3.5 ps of hold at FF. On run release-r1, with the
+       top's column clock tree, they miss: -4.3 ps of setup at SS into
+       partition 0 and -0.7 ps of hold at FF into partition 4, and sign-off
+       reads -11.0 and -0.26 ps (pending). The branches still share only the
+       clock port. Open (run record release-r1).
    * - B3
      - The checkerboard gives each rail one bump per 5,000 um2. Near
        1.4 W/mm2 the top's drop came to about 4.7% with one source point a

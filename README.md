@@ -12,26 +12,27 @@ a test access port.
 
 ![routed partition](doc/images/xseq_tile_routed.png)
 
-The routed partition (58.86 x 117.72 um, run tile-route-r5): bank port on the
+The routed partition (58.86 x 117.72 um, run release-r1): bank port on the
 west edge, lanes, descriptor link and slots on the east edge, pins in bit order.
 The placed pictures are in `doc/images/`.
 
-**Status.** The partition is routed to GDS and signed off: `signoff run
-signoff/xseq_tile.toml` printed `SIGNOFF PASS xseq_tile: 28 passed` on run
-tile-route-r5, rebuilt from an empty build folder with the same figures, which are
-recorded in `runs/signoff.csv`. The top is routed to GDS on the partition's views,
-then put through an ECO on extracted parasitics (clock balance, repair, routing
-again, and threshold-voltage steps that balance the partitions' clock branches and
-mend slew and hold without changing the layout). It is signed off: on run top-eco-5
-`signoff run signoff/xseq_top.toml` printed `SIGNOFF PASS xseq_top: 29 passed`, with
-setup +8.2 ps at SS, hold +1.5 ps at FF and 106.02 mW at the peak workload, recorded
-in `runs/signoff.csv`; `signoff/pending` is empty. Not yet run: `make signoff` from an
-empty build folder since the partition's views changed (see Open items). The RTL is
-frozen at commit 9d228b2 (see below).
+**Status.** `make signoff` ran from an empty build folder on a clean clone of
+commit acf2149 (run release-r1, `runs/release-r1.rst`). The partition is routed to
+GDS and signed off: `signoff run signoff/xseq_tile.toml --record` on that build
+printed `SIGNOFF PASS xseq_tile: 27 passed`, with setup +2.5 ps at SS and hold
++2.2 ps at FF, and its figures are in `runs/signoff.csv`. The top is routed to GDS
+and through its ECO, but is not signed off: `signoff run signoff/xseq_top.toml`
+printed `SIGNOFF FAIL xseq_top: 27 passed; failed: slack, electrical, record`.
+Bank responses into partition 0 miss setup by 11.0 ps at SS (23 endpoints), one
+into partition 4 misses hold by 0.26 ps at FF, and one partition pin has 20.46 ps
+of slew against its 20 ps budget. These stand in `signoff/pending` with their
+cause. Every clock net now meets the 80 ps clock limit at SS at both levels. The
+top's last run to sign off was top-eco-5 (SIGNOFF PASS, 29 checks), built before
+the clock trees changed. The RTL is frozen at commit 9d228b2 (see below).
 
 ![routed top](doc/images/xseq_top_routed.png)
 
-The routed top (91.584 x 962.496 um, shown turned on its side, run top-eco-5):
+The routed top (91.584 x 962.496 um, shown turned on its side, run release-r1):
 the eight partitions in one column, the spine with the four SRAMs, and the bays.
 
 ## Targets and results
@@ -42,58 +43,71 @@ the eight partitions in one column, the spine with the four SRAMs, and the bays.
 | block throughput (`bench_lane_gbps`) | at least 1150 Gb/s | 1153.2 | `xseq_top_tb` test=workload |
 | partition cells | about 26,000 (limit 52,000 x 1.5) | 26,275 synthesized at `PREFETCH_ROWS` = 20; 22,843 logic cells routed | tile-synth-rows, tile-route-r5 |
 | top's own cells | about 16,000 (limit 32,000 x 1.5) | 10,570 standard cells synthesized (sign-off's count), reported as is; 2,858 um2 of cells routed | top-eco-5 |
-| partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.7 ps at SS, hold +4.0 ps at FF, 0 DRC and routing violations, LVS and equivalence clean | tile-route-r5 |
-| partition drop at the peak workload | 0.4% per rail | VDD 0.324%, VSS 0.319%, at the register tree's second level near (21.6, 80.7) um, at 10.85 mW (sign-off `ir`) | tile-route-r5 |
-| partition clock tree | registers at ports within 30 ps of the mean | insertion 156 ps mean at SS (105 at FF), 29 ps between first and last register, gates 34 ps ahead | tile-route-r5, `make clock-report-tile` |
-| partition utilization, 2:1 outline | 58% at placement | 58.2% placed; 62.3% routed with the tree and hold buffers | tile-place-rows20, tile-route-r5 |
-| SLVT share of partition cells | at most 25% | 11.4% | tile-route-r5 |
-| scan chains of the partition | at most 600 flops | 8 chains of 447 or 448, every flop on a chain | tile-route-r5 |
-| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed partition; 69 of 69 chains of the placed top (and of the routed top, below) | `scripts/scan_shift/run.sh` |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks: setup +2.5 ps at SS, hold +2.2 ps at FF, 11.75 mW, 0 DRC and routing violations, LVS and equivalence clean | release-r1 |
+| partition drop at the peak workload | 0.4% per rail | VDD 0.326%, VSS 0.267%, at 11.75 mW (sign-off `ir`) | release-r1 |
+| partition clock tree | registers at ports within 30 ps of the mean | insertion 162.3 ps mean at SS (108.5 at FF), 39.1 ps between first and last register, port registers 144.5 to 183.6 ps; worst clock net slew 69.8 ps at SS against the 80 ps limit | release-r1, `make clock-report-tile` |
+| partition utilization, 2:1 outline | 58% at placement | 58.2% placed (tile-place-rows20); 62.7% routed with the tree and hold buffers | release-r1 |
+| SLVT share of partition cells | at most 25% | 12.1% | release-r1 |
+| scan chains of the partition | at most 600 flops | 8 chains of 447 or 448, every flop on a chain | release-r1 |
+| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed partition; 69 of 69 chains of the placed top (and of the routed top, below) | `scripts/scan_shift/run.sh`, release-r1 |
 | four-state reset simulation | no control output unknown after reset | passes at both levels, fails without reset | `tests/xprop/run.sh` |
-| spine utilization | 54% at placement | 53.3% placed, 56.8% routed | top-route-r6, top-eco-5 |
-| scan chains of the top's own logic | at most 600 flops | 5 chains of 487, whole on the routed top | top-eco-5 |
+| spine utilization | 54% at placement | 53.8% placed, 56.1% routed | release-r1 |
+| scan chains of the top's own logic | at most 600 flops | 5 chains of 487, whole on the routed top | release-r1 |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff --only mutants` |
-| mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff --only mutants` |
+| mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; mutant 19 in the descriptor queue survives (Open items) | `signoff --only mutants` |
 | coverage, lines and branches | 90% each | partition 93.3% and 100%, top 96.4% and 99.3% | `signoff --only coverage` |
-| top detailed routing | no violation | 0 in the flow (14,057 after the first pass) and again after the ECO's routing (14,075 after the first, 0 after the tenth) | top-route-r7, top-eco-5 |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks: setup +8.2 ps at SS (bank responses into partition 1), hold +1.5 ps at FF, worst bank response pin slew 15.9 ps against its 20 ps budget, 0 DRC and routing violations, LVS and equivalence clean | top-eco-5 |
-| top drop at the peak workload | 2.0% per rail | VDD 0.561% at `u_tile6`, VSS 0.567% at `u_tile4`, at 106.02 mW (sign-off `ir`) | top-eco-5 |
-| drop per rail, both levels added, at 1.25 times the peak | 3% | VDD 1.106%, VSS 1.108% | `scripts/ir_report/run.sh`, top-eco-5 |
-| scan shift through every chain of the routed top | every chain shifts | 69 of 69 | `scripts/scan_shift/run.sh`, top-eco-5 |
-| top clock tree | registers at ports within 30 ps of the mean | port registers 545.4 to 592.0 ps at SS, mean 567.9 (sign-off's port skew 34.3 ps against its 44.4 ps limit); partition clock pins 410.6 to 422.1 ps at SS, 259.9 to 282.3 ps at FF | top-eco-5, `make clock-report-top` |
-| SLVT share of the top's cells | at most 25% | 17.6% | top-eco-5 |
-| flat timing across the hierarchy (bank port, review finding B2) | setup and hold met at SS and FF | met: setup +12.2 ps at SS, hold +1.5 ps at FF; bank responses +14.6 ps setup at SS and +3.5 ps hold at FF, bank requests +81.0 ps setup at SS and +31.4 ps hold at FF | `scripts/flat_timing/run.sh`, top-eco-5 |
-| memory BIST on the final top netlist | passes | passes: sign-off `gatesim`, 24 of 24 items, every top test on the synthesized and the final netlist | top-eco-5 |
+| top detailed routing | no violation | 0 in the flow (12,461 after the first pass) and again after the ECO's routing (12,685 after the first pass, 0 after the eighth) | release-r1 |
+| top sign-off | SIGNOFF PASS | FAIL, 27 checks passed: setup -11.0 ps at SS (bank responses into partition 0, 23 endpoints), hold -0.26 ps at FF (one bank response into partition 4), one partition pin at 20.46 ps of slew against 20; 0 DRC and routing violations, LVS and equivalence clean; rows in `signoff/pending` | release-r1 |
+| top drop at the peak workload | 2.0% per rail | VDD 0.608% at `u_tile6`, VSS 0.614% at `u_tile4`, at 113.74 mW (sign-off `ir`) | release-r1 |
+| drop per rail, both levels added, at 1.25 times the peak | 3% | VDD 1.168%, VSS 1.101% | `scripts/ir_report/run.sh`, release-r1 |
+| scan shift through every chain of the routed top | every chain shifts | 69 of 69 (run by hand on the build, see Open items) | `scripts/scan_shift/run.sh`, release-r1 |
+| top clock tree | registers at ports within 30 ps of the mean | port registers 563.8 to 610.0 ps at SS, mean 572.5; all registers 558.6 to 628.3 ps; partition clock pins 416.4 to 430.6 ps at SS, 270.6 to 279.5 ps at FF; worst clock net slew 76.9 ps at SS against the 80 ps limit (70.9 at FF) | release-r1, `make clock-report-top` |
+| SLVT share of the top's cells | at most 25% | 24.5% | release-r1 |
+| flat timing across the hierarchy (bank port, review finding B2) | setup and hold met at SS and FF | missed: setup -12.5 ps at SS (inside the top, `u_slot_timer`), hold -0.7 ps at FF; bank responses -4.3 ps setup at SS (partition 0) and -0.7 ps hold at FF (partition 4), bank requests +79.9 ps setup at SS and +50.6 ps hold at FF; each partition's window in `runs/release-r1.rst` | `scripts/flat_timing/run.sh`, release-r1 |
+| memory BIST on the final top netlist | passes | passes: sign-off `gatesim`, 24 of 24 items, every top test on the synthesized and the final netlist | release-r1 |
 The run records are in `runs/`. Figures that rest on the SRAM's typical view
 only are estimates.
 
 ## Open items
 
-Both levels are signed off; `signoff/pending` holds no row. Left open:
+The top is not signed off on run release-r1; `signoff/pending` holds its rows:
 
-- The bank port's window is narrow: on run top-eco-5 hold on bank responses keeps
-  3.5 ps at FF in flat timing (2.2 ps into partition 1 in the ECO's own session),
-  and setup into partition 1 +8.2 ps at SS in sign-off. The top's reference registers and the
-  partitions' port flops still share only the clock port (review finding B2); the
-  ECO's last step puts each partition in the middle of the window by threshold
-  voltage on the partitions' clock branch, but does not widen it.
-- Routing the whole block again in the ECO moves the partitions' clock pins apart
-  (39 ps at SS on run top-eco-4, from a tree built symmetric); the last step mends
-  it only as far as flavours of the tree's 25 buffers reach (12 ps left on run
-  top-eco-5).
-- The tree builder's first-level net `clknet_1_0_0_clk` (one BUFx24, 34 fF of wire
-  and 23 to 32 fF of pins) reaches 8 of its 13 leaf buffers and one copy of the
-  TAP's snapshot clock gate (`u_tap.u_snapshot_gate.u_icg_4`) with 203 to 261 ps
-  of slew at SS on run top-eco-5. The leaf buffers restore it, so the registers'
-  clock pins meet sign-off's clock slew limit, which does not cover a buffer's or a
-  gate's input, and the cells' Liberty limits are met.
-- `make signoff` has not been run from an empty build folder since the partition's
-  views changed. The top's result comes from `make final-top`, which reran only the
-  ECO on the flow database of run top-route-r7.
-
-Run top-eco-4, on the same flow database, had failed sign-off on slack (setup
--21.6 ps at SS) and electrical (135 bank response pins up to 27.5 ps against the
-20 ps budget); `runs/top-eco-5.rst` gives the diagnosis.
+- Bank port timing (review finding B2). Bank responses into partition 0 miss
+  setup by 11.0 ps at SS (23 endpoints, 88 ps in all), one response into
+  partition 4 misses hold by 0.26 ps at FF, and one partition pin sees 20.46 ps of
+  slew against the views' 20 ps budget. Each partition's window (setup at SS plus
+  hold at FF on its responses, in the ECO's session) came out between -6.3 and
+  +5.1 ps after the ECO's balancing step, where top-eco-5 had at least +9.7 ps
+  (setup +8.2, hold +1.5 at worst). For partitions 0 and 6 no shift of their clock
+  alone can close it. The top's reference registers and the partitions' port flops
+  still share only the clock port. `runs/release-r1.rst` lists what was measured:
+  the ECO's balancing ended 10 ps off its target, the top's registers now sit behind
+  a buffer-heavy tree and came 14 ps ahead of the partitions' at FF where SS was
+  balanced, and the registers behind clock gates are clocked 35 ps after the free
+  ones (the tree builder had given the free registers a subtree of their own behind
+  one more buffer, which the column tree leaves out). Which of these cost the
+  window, and how much, was not separated.
+- The record check fails with the top's figures from release-r1 (113.74 mW against
+  the recorded 106.02, setup -11.0 ps against +8.2). They are not recorded, because
+  the run does not sign off.
+- Mutant 19 of the top (`!pop` held at 1 in `derive_second` of the descriptor
+  queue) survives. A hand trace gives a sequence in which the queue's `load_row`
+  differs for one cycle while no walker loads, so it should not show at the
+  partition's ports; that is reasoning, not a proof. A SymbiYosys run (PDR) did not
+  finish, and no equivalence run is kept.
+- `make signoff` at acf2149 had a fault in its own script: the broken-chain run of
+  the top's scan shift passes when its check fails, and the script negated it, so
+  that step failed and skipped the final top's scan shift. The script is mended; on
+  the same build the final top's scan shift was run by hand (run record).
+- The top's SLVT share is 24.5%, against at most 25%.
+- CI takes 25 minutes against the aim of 20. The top's bench, coverage and mutants
+  group alone takes 22 minutes at 8 jobs.
+- The interface specification is open to two readings where the top model had
+  to choose: when the distributor may read a link (the model reads one
+  descriptor every four cycles, as the RTL does), and whether a BIST request in the
+  `sync_done` cycle counts as inside the exchange (the RTL refuses it, and so does
+  the model). The model sets BIST's failed bits about three cycles before the RTL,
+  which shows only through BIST_STATUS, read when settled.
 
 ## RTL freeze
 
@@ -131,12 +145,15 @@ make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state reset simulation, the partition's flow through placement with the
-flow and floorplan checks, the top's flow through placement on the partition's
-placed views with its floorplan check, the scan shift simulation of both placed
-levels, each of these checks also on a broken input, and `signoff run --early` on
-both levels. `.ci/run` calls it. From a clean clone at commit 1098568, with an empty
-HOME, it printed `16 passed, 0 failed` in 62 minutes on this machine (64 minutes on
-commit 6211b13, beside the top's sign-off).
+flow and floorplan checks, the placed partition's scan shift, each of these checks
+also on a broken input, and `signoff run --early` on both levels, the top on its
+synthesized netlist. Independent steps run side by side, each into its own log in
+`build/ci_steps/`. `.ci/run` calls it. From a clean clone at commit 5d3c382, with
+an empty HOME, it printed `8 passed, 0 failed in 25 minutes` (25 min 39 s) on this
+machine, beside the release build's routing of the top. The top's bench, coverage
+and mutants group set that time (22 minutes at 8 jobs, against the 20 minutes
+that the requirements aim at); the partition's flow took 18. The top's placement,
+its floorplan check and bad case and its placed scan shift run in `make signoff`.
 The other targets:
 
 | target | what it does |
@@ -145,16 +162,14 @@ The other targets:
 | `make synth-top`, `place-top`, `final-top` | top synthesis, placement, and routing to GDS on the partition's views followed by the ECO on extracted parasitics (clock balance, slew, setup and hold repair, routing again, threshold-voltage steps for slew, setup, hold and the partitions' clock branches), whose results in the flow variant `eco` are the top's final ones |
 | `make clock-report-tile`, `clock-report-top` | clock arrival by group of sinks at SS and FF (`TILE_CLOCK_STAGE` or `TOP_CLOCK_STAGE` = 6_final for the routed databases) |
 | `make image-tile-routed`, `image-top-routed` | layout pictures of the routed levels |
-| `make signoff` | the release build from an empty build folder: both levels to GDS, `signoff run` on both, and the project's own checks on the final databases (floorplan and scan rules, scan shift, reset simulation, clock trees, drop per rail, flat timing), listing each failure |
+| `make signoff` | the release build from an empty build folder: both levels to GDS, `signoff run` on both, and the project's own checks on the placed and final databases (floorplan and scan rules and the broken top, scan shift and broken chains, reset simulation, clock trees, a repeat of the ECO's last step, drop per rail, flat timing), listing each failure; independent steps run side by side, with logs in `build/signoff_steps/` |
+| `make eco-skew-repeat` | the ECO's last step again on its own input, compared line by line with the first run (`scripts/eco_repeat.sh`) |
 | `make model` | the Murphi models of the descriptor link and the partition pipeline |
 | `scripts/scan_shift/run.sh LEVEL ODB` | scan shift simulation through every chain |
 | `scripts/flat_timing/run.sh TOP_ODB TOP_SPEF PARTITION_ODB PARTITION_SPEF` | the top with its eight partitions as netlists, at SS and FF |
 | `scripts/ir_report/run.sh` | worst drop per rail and level, its place and the power behind it, from the sign-off runs, and the sum of both levels at 1.25 times the peak against 3% |
 
-`make signoff` runs outside CI, for about three hours on this machine; its failures
-are the next work. From an empty build folder the partition reached its views in 29
-minutes and the top its GDS in 41 (run top-route-r4, 8 threads each); the top's ECO
-took about 55 minutes (run top-eco-3; 50 minutes with its last step on run
-top-eco-5), and sign-off 46 minutes for the top at 8 jobs.
-Run top-route-r7 took 3 hours 14 minutes from the floorplan through the ECO, beside a
-CI test.
+`make signoff` runs outside CI. On run release-r1 the partition reached its views in
+44 minutes (beside a CI test), the top its GDS through the ECO in 1 hour 50 minutes
+at 12 threads, and the top's sign-off took 45 minutes at 8 jobs; the whole run took
+3 hours 28 minutes in all (`9 passed, 4 failed`). Its failures are the next work.
