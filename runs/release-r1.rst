@@ -188,6 +188,9 @@ Checked and not checked
   not compared). The script is mended at a later commit and has not run again.
 - The ECO's last step ran twice on the same input at 12 threads: ``REPEAT PASS: 84
   lines alike, 14 swaps``, with the same margins, hold mends and timing summary.
+  ``scripts/eco_repeat.sh`` fails on a copy of the second log with one swap
+  changed to another flavour (``REPEAT FAIL: the runs differ``) and on a missing
+  log.
   The Tcl error seen once before did not recur; its cause was not found, and the
   step now stops with FLW-0988 naming its step and state should it happen again.
 - Clock reports (``make clock-report-tile`` and ``clock-report-top`` on the final
