@@ -2,6 +2,9 @@
 # Release build and sign-off of both levels: the partition to GDS and its views, the top
 # to GDS on them, the sign-off command at each level, and the project's own checks on the
 # placed and final databases. Every step runs, and the summary lists the failures.
+# Each level's sign-off runs with --record, so that it writes its figures into this
+# checkout's runs/signoff.csv: a release commits that file only from a run whose
+# sign-off passed at both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,7 +24,7 @@ finish
 
 # top to GDS, beside the partition's sign-off and checks
 start "xseq_top to GDS, with the ECO on extracted parasitics" make --no-print-directory final-top
-start "signoff xseq_tile" signoff run signoff/xseq_tile.toml --out build/signoff/xseq_tile -j 3
+start "signoff xseq_tile" signoff run signoff/xseq_tile.toml --out build/signoff/xseq_tile -j 3 --record
 start "xseq_tile checks" bash -c "
   make --no-print-directory check-tile-floorplan &&
   make --no-print-directory check-tile-floorplan TILE_CHECK_ODB=$(realpath -m "$tile_final") TILE_CHECK_LATER_STAGE=1 &&
@@ -31,7 +34,7 @@ start "four-state reset simulation" tests/xprop/run.sh
 finish
 
 # top sign-off, beside the top's own checks on its placed and final databases
-start "signoff xseq_top" signoff run signoff/xseq_top.toml --out build/signoff/xseq_top -j "$jobs"
+start "signoff xseq_top" signoff run signoff/xseq_top.toml --out build/signoff/xseq_top -j "$jobs" --record
 start "xseq_top floorplan and scan checks, placed and final, and a bad top" bash -c "
   make --no-print-directory check-top-floorplan &&
   make --no-print-directory check-top-floorplan TOP_CHECK_ODB=$(realpath -m "$top_final") TOP_CHECK_LATER_STAGE=1 &&

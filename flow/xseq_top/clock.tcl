@@ -262,35 +262,38 @@ utl::info FLW 954 "Built the partitions' clock tree of $::tile_buffers buffers."
 # came about 120 ps after the top's, which no hold repair could make up. So each
 # balancing stage but the last ones drives a wire as long as a stage of the
 # partitions' tree: the stages fold back and forth along the spine.
-proc tile_insertion {} {
-  set file [open $::env(TOP_TILE_SLOW_LIB)]
+# Measured on sign-off's extraction of run release-r1, a folded stage took 40 to 52 ps
+# at SS and 0.71 to 0.74 times that at FF, and a stage beside the one before 25 ps and
+# 0.61 times that. What the top's branch loses more than the partitions' from SS to FF
+# is lost from each bank port window (setup at SS plus hold at FF), so every stage but
+# the last one or two is folded.
+proc tile_insertion {{lib TOP_TILE_SLOW_LIB}} {
+  set file [open $::env($lib)]
   set text [read $file]
   close $file
   if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    utl::error FLW 951 "No max_clock_tree_path on the partition's clock pin in $::env(TOP_TILE_SLOW_LIB)."
+    utl::error FLW 951 "No max_clock_tree_path on the partition's clock pin in $::env($lib)."
   }
   return $value
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc clock_gap {} {
+# Both sides are measured as the ECO measures them (eco.tcl) and sign-off places the port
+# budgets: the top's registers by sign-off's mean clock arrival, the partitions' by the
+# mean arrival at their clock pins plus their view's insertion, each arrival the middle
+# of its early and late path at SS.
+source /opt/signoff/sdc.tcl
+proc clock_gap {{corner slow}} {
   estimate_parasitics -placement
-  set registers {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni {xseq_tile fakeram_256x64}} {
-      lappend registers $pin
-    }
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set pins [get_pins u_tile*/clk]
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + [dict get $times clk $corner]}]
   }
-  set top [mean_arrival $registers]
-  set tiles [expr {[mean_arrival [get_pins u_tile*/clk]] + [tile_insertion]}]
-  return [list $top $tiles]
+  set lib [expr {$corner eq "slow" ? "TOP_TILE_SLOW_LIB" : "TOP_TILE_FAST_LIB"}]
+  set tiles [expr {[sta::time_sta_ui [expr {$sum / [llength $pins]}]] + [tile_insertion $lib]}]
+  return [list [mean_clock_arrival clk $corner] $tiles]
 }
 
 # A buffer between a net and all its loads but the ones kept
@@ -309,24 +312,33 @@ proc delay_stage {net keep index} {
   return $stage
 }
 
+# Clock wires are estimated as M6. With the platform's clock wire (51 ohm/um) the tree
+# stage balanced both sides to within 8 ps, and on sign-off's extraction of the routed
+# block the top's registers came 55 ps before the partitions' (run release-r1), which
+# the ECO closed with three stages beside each other. On that run's tree-stage database
+# the estimate puts the top's registers 1.6 ps before the partitions' with the
+# platform's wire, 23 ps with M4's, 26 ps with M5's and 33 ps with M6's.
+set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
 lassign [clock_gap] top tiles
 utl::info FLW 952 [format "Top registers at %.1f ps, partition registers at %.1f ps before balancing." $top $tiles]
-# The top's registers are balanced to TOP_CLOCK_LEAD ps after the partitions' at SS.
+# The top's registers are balanced to TOP_CLOCK_LEAD ps after the partitions' at SS,
+# on the extraction of the routed block: the estimate here aims TOP_CLOCK_ESTIMATE_OFFSET
+# ps later.
 # The partitions' branch keeps more of its delay at FF than the balancing stages do,
 # so the partitions' registers still come after the top's there, and each path into a
 # partition needs that much hold delay. Balanced 5 ps the other way, the tree stage's
 # hold repair stopped at -3.9 ps on bank responses, whose setup leaves no room for
 # more delay; balanced 13 ps this way, it met hold (runs top-route and
 # top-clock-folded).
-set lead $::env(TOP_CLOCK_LEAD)
+set lead [expr {$::env(TOP_CLOCK_LEAD) + $::env(TOP_CLOCK_ESTIMATE_OFFSET)}]
 set side_net $port_net
 set keep [expr {$top < $tiles + $lead ? [$tile_root getName] : [list]}]
 if {$top >= $tiles + $lead} {
   set side_net $tile_net
 }
 # Each new stage comes after the earlier ones, between them and the tree. While the
-# gap is more than about one and a half folded stages' delay (75 ps), each new stage
+# gap is more than about one folded stage's delay (45 ps), each new stage
 # stands one repeater length (80 um) along the spine from the one before, alternately
 # away from the port and back; the last few stand beside the one before them. The first
 # stands beside the port, which would otherwise drive the first fold's 80 um: at the
@@ -339,7 +351,7 @@ for {set index 0} {$index < 16 && ($top < $tiles + $lead) == $early && abs($tile
   set stage [delay_stage $side_net $keep $index]
   set side_net [[$stage findITerm Y] getNet]
   set keep {}
-  set wire_stage [expr {abs($tiles + $lead - $top) > 75.0}]
+  set wire_stage [expr {abs($tiles + $lead - $top) > 45.0}]
   if {$wire_stage && $index > 0} {
     incr folded
   }
@@ -352,6 +364,8 @@ for {set index 0} {$index < 16 && ($top < $tiles + $lead) == $early && abs($tile
 legalize_in_regions
 lassign [clock_gap] top tiles
 utl::info FLW 953 [format "Top registers at %.1f ps, partition registers at %.1f ps after $index balancing stages, $folded of them folded." $top $tiles]
+lassign [clock_gap fast] top tiles
+utl::info FLW 957 [format "At FF: top registers at %.1f ps, partition registers at %.1f ps." $top $tiles]
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)

@@ -107,6 +107,12 @@ export TOP_CLOCK_GATE_SPAN = 40
 # partitions at SS) read setup -12.3 ps at SS and hold +12.4 ps at FF on bank responses,
 # so the top's registers now come before the partitions'.
 export TOP_CLOCK_LEAD = -8
+# On placement estimates (clock wires as M6, clock.tcl) the top's registers read this
+# much later against the partitions' than on sign-off's extraction of the routed block:
+# 33 ps before them estimated and 55 ps extracted, on run release-r1. The tree stage
+# balances the estimate to TOP_CLOCK_LEAD plus this, and the ECO balances the
+# extraction to TOP_CLOCK_LEAD.
+export TOP_CLOCK_ESTIMATE_OFFSET = 22
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export TOP_SDC_FILE = $(TOP_DIR)/func.sdc
 # The tree stage's hold repair at 5 ps, on placement parasitics, left -20 ps at FF once
@@ -142,7 +148,7 @@ $(call top_keep,synth,$(VERILOG_FILES) $(SYNTH_BLACKBOXES) $(ABC_CLOCK_PERIOD_IN
 $(call top_keep,floorplan,$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(MACRO_ROWS_HALO_X) \
   $(MACRO_ROWS_HALO_Y) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(call top_keep,cts,$(CTS_ARGS) $(HOLD_SLACK_MARGIN) $(TOP_CLOCK_GATE_SINKS) $(TOP_CLOCK_GATE_CELL) $(TOP_CLOCK_GATE_SPAN) \
-  $(TOP_CLOCK_LEAD))
+  $(TOP_CLOCK_LEAD) $(TOP_CLOCK_ESTIMATE_OFFSET))
 $(call top_keep,route,$(GLOBAL_ROUTE_ARGS) $(SKIP_INCREMENTAL_REPAIR) $(HOLD_SLACK_MARGIN))
 $(call top_keep,place,$(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(DONT_BUFFER_PORTS) \
   $(TOP_SCAN_CHAINS) $(TOP_SCAN_FIRST_PORT) $(TOP_SCAN_MAX_LENGTH) $(TOP_SCAN_SYNC_FIRST_STAGE))

@@ -125,7 +125,18 @@ report_state "balanced"
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design -verbose -slew_margin 10 -cap_margin 10
+# Paths out of the partitions are repaired with 40 ps to spare: a late derate of 1.17,
+# not 1.05, on the partitions' own delays (clock to output, about 350 ps at SS). The last step
+# (eco_skew.tcl) clocks the partitions later for their bank responses, and on run
+# release-r1 the one path that stopped it was the partitions' tile_idle through the
+# spine to the slot timer: partitions 0 and 6 kept 33.6 and 40.5 ps of setup there
+# before that step and -7.8 and -0.7 ps after it, with their bank windows at -6.3 and
+# -5.3 ps. The eight tile_active registers were the only ends within 60 ps of setup
+# from a partition at SS.
+set_timing_derate -late -cell_delay 1.17 [get_cells u_tile*]
 repair_timing -setup -setup_margin 10 -verbose
+unset_timing_derate
+read_sdc $::env(TOP_SDC_FILE)
 repair_timing -hold -hold_margin 8 -verbose
 
 # Hold misses that repair leaves (RSZ-0064) get a delay cell ahead of their endpoint

@@ -229,7 +229,32 @@ utl::info FLW 996 [format "Partitions' margins after balancing, score %.1f:%s" [
 # hold inside the top
 # Each cell of a path that misses hold at FF by less than 1 ps of margin, from the
 # endpoint back, takes the next slower flavour (SL, then L, then R) while the worst
-# setup path through it keeps 10 ps at SS.
+# setup path through it keeps 10 ps at SS and the partition pins that it drives keep
+# 1 ps of their 20 ps slew budget. A driver slowed here left one bank response pin at
+# 20.46 ps in sign-off (run release-r1).
+proc tile_pins_slew_ok {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] getName] ne "xseq_tile"} continue
+      set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "no timing pin for $name"
+      }
+      foreach kind {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $kind]
+        if {![string is double -strict $slew]} {
+          error "no slew at $name"
+        }
+        if {$slew > 19.0} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
 set slower {_SL _L _L _R}
 proc slow_down {inst} {
   set name [[$inst getMaster] getName]
@@ -262,7 +287,8 @@ step "hold inside the top" {
       set inst [sta::sta_to_db_inst $cell]
       set master [$inst getMaster]
       while {[slow_down $inst]} {
-        if {[worst -path_delay max -corner slow -through [get_pins -of_objects $cell]] < 10.0} {
+        if {[worst -path_delay max -corner slow -through [get_pins -of_objects $cell]] < 10.0
+            || ![tile_pins_slew_ok $inst]} {
           $inst swapMaster $master
           break
         }
