@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all model ci signoff
+.PHONY: all model ci signoff equivalence
 all: place-tile
 
 # Partition xseq_tile
@@ -113,6 +113,15 @@ model:
 
 ci:
 	scripts/ci.sh
+
+# Mutant 19 of the top's mutation check (derive_second without !pop) proved equivalent as
+# the walkers read the queue, and a line that does change the queue, which must fail.
+equivalence:
+	tests/equivalence/run.sh
+	tests/equivalence/run.sh "1'b0" > build/equivalence_changed.log 2>&1; status=$$?; \
+	  cat build/equivalence_changed.log; \
+	  test $$status -ne 0 && grep -q "queue search: FAIL" build/equivalence_changed.log && \
+	  grep -q "failed assertion" build/equivalence_changed.log
 
 signoff:
 	scripts/signoff.sh

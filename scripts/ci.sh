@@ -32,6 +32,7 @@ finish
 # on the placed partition and the top's netlist
 start "scan shift simulation of xseq_tile, and on broken chains" bash -c "
   scripts/scan_shift/run.sh tile $tile_placed && scripts/scan_shift/run.sh --bad tile $tile_placed"
+start "equivalence of the top's mutant 19, and a changed line that fails" make --no-print-directory equivalence
 start "signoff --early xseq_tile" \
   signoff run signoff/xseq_tile.toml --early "$tile_placed" --out build/signoff/ci_tile_early -j "$jobs"
 start "signoff --early xseq_top" \
