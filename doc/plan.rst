@@ -268,8 +268,12 @@ after the top's, and hold repair at the tree stage stopped at -29.8 ps on the
 bank responses and descriptor words into the partitions, with 248 buffers and
 a TNS of -40 ns. The balancing stages now drive wires as long as a stage of the
 partitions' branch, folded back and forth along the spine, until the gap is
-under 75 ps, and plain buffers close the rest. The partitions' registers still
-come after the top's at FF. The top's registers were first balanced to 10 ps after
+under 45 ps, and one or two plain buffers close the rest. On sign-off's
+extraction of run release-r1 a folded stage's delay at FF was 0.71 to 0.74 of its
+delay at SS and a plain buffer's 0.61. Whatever the top's branch loses more than
+the partitions' from SS to FF comes off every bank port window (setup at SS plus
+hold at FF), so plain buffers are kept to the last few picoseconds. The
+partitions' registers still come after the top's at FF. The top's registers were first balanced to 10 ps after
 the partitions' at SS (runs top-clock-folded and top-route), on partition views
 that left out the partition's own on-chip variation and input slew (see Partition
 views below). Flat timing on run top-eco-3, with the top 3.6 ps after the
@@ -288,11 +292,20 @@ of its own gate, which shares its enables.
 The tree stage balances on estimated wires, and extracted as sign-off extracts
 them the top's registers came 48 ps ahead of the partitions' at SS, where the
 estimate had them 19 ps after (run top-route-r6). The stages that drive long wires
-read faster than estimated and the partitions' branch slower. The final stage
-of the top is therefore an ECO on the routed block. It extracts the block with
+read faster than estimated and the partitions' branch slower. With the platform's
+clock wire (51 ohm/um) the error was 55 ps on run release-r1, and the ECO below
+closed it with three plain buffers. The tree stage therefore estimates clock wires
+as M6, measures both sides as sign-off places the port budgets (the middle of the
+early and late arrival), and aims 22 ps later than the balance it wants, the error
+that remained with M6 on release-r1's databases. The final stage
+of the top is an ECO on the routed block. It extracts the block with
 sign-off's rules, adds short buffer stages at the root of the earlier side until
 the top's registers stand within 12 ps of that balance at SS, and
-repairs slew, setup (10 ps margin) and hold (8 ps). Hold misses that repair leaves
+repairs slew, setup (10 ps margin) and hold (8 ps). Setup is repaired with a late
+derate of 1.17 on the partitions' own delays, so that paths out of the partitions
+keep about 40 ps more than the margin. The last step below clocks partitions later
+for their bank responses, and on release-r1 the partitions' ``tile_idle`` path
+through the spine to the slot timer was the one that stopped it. Hold misses that repair leaves
 on paths into the partitions get a delay cell where setup at SS has 40 ps to spare,
 ahead of the pin's own driver: the delay cell drives weakly, and at the pin itself
 it gave up to 27.5 ps of slew against the view's 20 ps budget (run top-eco-4).
@@ -317,7 +330,9 @@ chooses changes greedily on the sum of those effects, and measures the result.
 A slower flavour adds about twice as much delay at SS as at FF, so a later branch
 gains about twice as much setup as it loses hold. Like the earlier step, it
 changes no layout. Hold misses left inside the top then take a slower flavour on
-their data path where setup at SS keeps 10 ps. On run top-eco-5 it left the partitions' clock
+their data path where setup at SS keeps 10 ps and the partition pins that the cell
+drives keep 1 ps of their 20 ps slew budget (a driver slowed there left one bank
+response pin at 20.46 ps on release-r1). On run top-eco-5 it left the partitions' clock
 pins 12 ps apart at SS, and the top signed off with +8.2 ps of setup at SS and
 +1.5 ps of hold at FF; the bank port's window itself is not wider, and hold on
 the bank responses keeps 3.5 ps at FF in flat timing.

@@ -109,9 +109,12 @@ export TOP_CLOCK_GATE_SPAN = 40
 export TOP_CLOCK_LEAD = -8
 # On placement estimates (clock wires as M6, clock.tcl) the top's registers read this
 # much later against the partitions' than on sign-off's extraction of the routed block:
-# 33 ps before them estimated and 55 ps extracted, on run release-r1. The tree stage
-# balances the estimate to TOP_CLOCK_LEAD plus this, and the ECO balances the
-# extraction to TOP_CLOCK_LEAD.
+# 33 ps before them estimated and 55 ps extracted, on run release-r1, with three
+# folded stages. The tree stage balances the estimate to TOP_CLOCK_LEAD plus this, and
+# the ECO balances the extraction to TOP_CLOCK_LEAD. With five folded stages (run
+# release-r2) the estimate and the extraction agreed within 1 ps, so the top came 27 ps
+# after the partitions and the ECO put two stages on the partitions' side, whose delay
+# at FF is half that at SS and so widened every bank window.
 export TOP_CLOCK_ESTIMATE_OFFSET = 22
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export TOP_SDC_FILE = $(TOP_DIR)/func.sdc

@@ -123,7 +123,6 @@ report_state "balanced"
 
 # repair
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design -verbose -slew_margin 10 -cap_margin 10
 # Paths out of the partitions are repaired with 40 ps to spare: a late derate of 1.17,
 # not 1.05, on the partitions' own delays (clock to output, about 350 ps at SS). The last step
@@ -137,6 +136,11 @@ set_timing_derate -late -cell_delay 1.17 [get_cells u_tile*]
 repair_timing -setup -setup_margin 10 -verbose
 unset_timing_derate
 read_sdc $::env(TOP_SDC_FILE)
+
+# The hold buffers serve hold repair alone. Allowed from the start, repair_design took
+# an HB1xp67 for the one long net that it buffered, the reset into partition 7, which
+# then reached the pin with 184 ps of slew and missed setup by 52 ps (run release-r2).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -verbose
 
 # Hold misses that repair leaves (RSZ-0064) get a delay cell ahead of their endpoint
