@@ -125,3 +125,6 @@ equivalence:
 
 signoff:
 	scripts/signoff.sh
+
+# Hand-off views of both levels from a make signoff run (make handoff HANDOFF_RUN=NAME)
+include flow/handoff/handoff.mk
