@@ -12,27 +12,32 @@ a test access port.
 
 ![routed partition](doc/images/xseq_tile_routed.png)
 
-The routed partition (58.86 x 117.72 um, run release-r1): bank port on the
+The routed partition (58.86 x 117.72 um, runs release-r1 and release-r2, which built it alike): bank port on the
 west edge, lanes, descriptor link and slots on the east edge, pins in bit order.
 The placed pictures are in `doc/images/`.
 
-**Status.** `make signoff` ran from an empty build folder on a clean clone of
-commit acf2149 (run release-r1, `runs/release-r1.rst`). The partition is routed to
-GDS and signed off: `signoff run signoff/xseq_tile.toml --record` on that build
-printed `SIGNOFF PASS xseq_tile: 27 passed`, with setup +2.5 ps at SS and hold
-+2.2 ps at FF, and its figures are in `runs/signoff.csv`. The top is routed to GDS
-and through its ECO, but is not signed off: `signoff run signoff/xseq_top.toml`
-printed `SIGNOFF FAIL xseq_top: 27 passed; failed: slack, electrical, record`.
-Bank responses into partition 0 miss setup by 11.0 ps at SS (23 endpoints), one
-into partition 4 misses hold by 0.26 ps at FF, and one partition pin has 20.46 ps
-of slew against its 20 ps budget. These stand in `signoff/pending` with their
-cause. Every clock net now meets the 80 ps clock limit at SS at both levels. The
-top's last run to sign off was top-eco-5 (SIGNOFF PASS, 29 checks), built before
-the clock trees changed. The RTL is frozen at commit 9d228b2 (see below).
+**Status.** The partition is routed to GDS and signed off; the top is routed to GDS
+and through its ECO but is not signed off. The last `make signoff` ran from an empty
+build folder on a clean clone of commit 7b20401 (run release-r2,
+`runs/release-r2.rst`). Its partition printed `SIGNOFF PASS xseq_tile: 27 passed`,
+with setup +2.5 ps at SS and hold +2.2 ps at FF, the same figures as release-r1,
+which are in `runs/signoff.csv`. The top printed `SIGNOFF FAIL xseq_top: 25 passed;
+failed: routing, drc, record; open: slack, electrical`. The ECO's slew repair had
+buffered the reset into partition 7 with a hold buffer (185 ps of slew, setup
+-21.1 ps at SS), its last step then sped the partitions' clock branch up to mend
+that, and hold on bank responses missed by up to 19.9 ps at FF. One M3
+corner-spacing marker is the top's first DRC miss. The hold buffer is fixed at
+42ef40c; with it the ECO, run again on release-r2's database, left each partition's
+bank window (setup at SS plus hold at FF) between -12.7 and +1.6 ps in its own
+extraction, so the bank port is still the open item (review finding B2, Open
+items). The misses stand in `signoff/pending` with their cause. Every clock net
+meets the 80 ps clock limit at SS at both levels. The top's last run to sign off was
+top-eco-5 (SIGNOFF PASS, 29 checks), built before the clock trees changed, with
+clock nets up to 261 ps. The RTL is frozen at commit 9d228b2 (see below).
 
 ![routed top](doc/images/xseq_top_routed.png)
 
-The routed top (91.584 x 962.496 um, shown turned on its side, run release-r1):
+The routed top (91.584 x 962.496 um, shown turned on its side, run release-r2):
 the eight partitions in one column, the spine with the four SRAMs, and the bays.
 
 ## Targets and results
@@ -49,20 +54,19 @@ the eight partitions in one column, the spine with the four SRAMs, and the bays.
 | partition utilization, 2:1 outline | 58% at placement | 58.2% placed (tile-place-rows20); 62.7% routed with the tree and hold buffers | release-r1 |
 | SLVT share of partition cells | at most 25% | 12.1% | release-r1 |
 | scan chains of the partition | at most 600 flops | 8 chains of 447 or 448, every flop on a chain | release-r1 |
-| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed partition; 69 of 69 chains of the placed top (and of the routed top, below) | `scripts/scan_shift/run.sh`, release-r1 |
+| scan shift through every chain | every chain shifts | 8 of 8 chains of the routed partition; 69 of 69 chains of the placed and of the routed top, and 68 of 69 with one chain broken | `scripts/scan_shift/run.sh`, release-r2 |
 | four-state reset simulation | no control output unknown after reset | passes at both levels, fails without reset | `tests/xprop/run.sh` |
-| spine utilization | 54% at placement | 53.8% placed, 56.1% routed | release-r1 |
+| spine utilization | 54% at placement | 53.8% placed, 56.1% routed | release-r1 (release-r2 placed alike) |
 | scan chains of the top's own logic | at most 600 flops | 5 chains of 487, whole on the routed top | release-r1 |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff --only mutants` |
-| mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; mutant 19 in the descriptor queue survives (Open items) | `signoff --only mutants` |
+| mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor, mutant 19 in the descriptor queue, is proved equivalent as the walkers read the queue, with `scan_en` low (`make equivalence`) | `signoff --only mutants`, `tests/equivalence/run.sh` |
 | coverage, lines and branches | 90% each | partition 93.3% and 100%, top 96.4% and 99.3% | `signoff --only coverage` |
-| top detailed routing | no violation | 0 in the flow (12,461 after the first pass) and again after the ECO's routing (12,685 after the first pass, 0 after the eighth) | release-r1 |
-| top sign-off | SIGNOFF PASS | FAIL, 27 checks passed: setup -11.0 ps at SS (bank responses into partition 0, 23 endpoints), hold -0.26 ps at FF (one bank response into partition 4), one partition pin at 20.46 ps of slew against 20; 0 DRC and routing violations, LVS and equivalence clean; rows in `signoff/pending` | release-r1 |
-| top drop at the peak workload | 2.0% per rail | VDD 0.608% at `u_tile6`, VSS 0.614% at `u_tile4`, at 113.74 mW (sign-off `ir`) | release-r1 |
-| drop per rail, both levels added, at 1.25 times the peak | 3% | VDD 1.168%, VSS 1.101% | `scripts/ir_report/run.sh`, release-r1 |
-| scan shift through every chain of the routed top | every chain shifts | 69 of 69 (run by hand on the build, see Open items) | `scripts/scan_shift/run.sh`, release-r1 |
-| top clock tree | registers at ports within 30 ps of the mean | port registers 563.8 to 610.0 ps at SS, mean 572.5; all registers 558.6 to 628.3 ps; partition clock pins 416.4 to 430.6 ps at SS, 270.6 to 279.5 ps at FF; worst clock net slew 76.9 ps at SS against the 80 ps limit (70.9 at FF) | release-r1, `make clock-report-top` |
-| SLVT share of the top's cells | at most 25% | 24.5% | release-r1 |
+| top detailed routing | no violation | 0 in the flow (12,537 after the first pass) and 0 after the ECO's routing (12,585 after the first pass); sign-off's routing and DRC checks found one M3 corner-spacing violation | release-r2 |
+| top sign-off | SIGNOFF PASS | FAIL, 25 checks passed: setup -21.1 ps at SS (the reset into partition 7), hold -19.9 ps at FF (631 endpoints, bank responses into partitions 4 to 7), the reset pin of partition 7 at 185 ps of slew against 80, one M3 corner-spacing marker; LVS and equivalence clean; rows in `signoff/pending` | release-r2 |
+| top drop at the peak workload | 2.0% per rail | VDD 0.608% at `u_tile6`, VSS 0.614% at `u_tile4`, at 113.37 mW (sign-off `ir`) | release-r2 |
+| drop per rail, both levels added, at 1.25 times the peak | 3% | VDD 1.168%, VSS 1.101% | `scripts/ir_report/run.sh`, release-r2 |
+| top clock tree | registers at ports within 30 ps of the mean | port registers 565.4 to 611.9 ps at SS, mean 575.4; all registers 565.1 to 632.6 ps (behind clock gates 610.3 mean, free 576.1); partition clock pins 414.4 to 465.9 ps at SS, 283.4 to 306.6 ps at FF; worst clock net slew 76.5 ps at SS against the 80 ps limit (70.7 at FF) | release-r2, `make clock-report-top` |
+| SLVT share of the top's cells | at most 25% | 15.6% (2,939 of 18,849 cells of the final netlist) | release-r2 |
 | flat timing across the hierarchy (bank port, review finding B2) | setup and hold met at SS and FF | missed: setup -12.5 ps at SS (inside the top, `u_slot_timer`), hold -0.7 ps at FF; bank responses -4.3 ps setup at SS (partition 0) and -0.7 ps hold at FF (partition 4), bank requests +79.9 ps setup at SS and +50.6 ps hold at FF; each partition's window in `runs/release-r1.rst` | `scripts/flat_timing/run.sh`, release-r1 |
 | memory BIST on the final top netlist | passes | passes: sign-off `gatesim`, 24 of 24 items, every top test on the synthesized and the final netlist | release-r1 |
 The run records are in `runs/`. Figures that rest on the SRAM's typical view
@@ -70,38 +74,51 @@ only are estimates.
 
 ## Open items
 
-The top is not signed off on run release-r1; `signoff/pending` holds its rows:
+The top is not signed off on run release-r2; `signoff/pending` holds its rows:
 
-- Bank port timing (review finding B2). Bank responses into partition 0 miss
-  setup by 11.0 ps at SS (23 endpoints, 88 ps in all), one response into
-  partition 4 misses hold by 0.26 ps at FF, and one partition pin sees 20.46 ps of
-  slew against the views' 20 ps budget. Each partition's window (setup at SS plus
-  hold at FF on its responses, in the ECO's session) came out between -6.3 and
-  +5.1 ps after the ECO's balancing step, where top-eco-5 had at least +9.7 ps
-  (setup +8.2, hold +1.5 at worst). For partitions 0 and 6 no shift of their clock
-  alone can close it. The top's reference registers and the partitions' port flops
-  still share only the clock port. `runs/release-r1.rst` lists what was measured:
-  the ECO's balancing ended 10 ps off its target, the top's registers now sit behind
-  a buffer-heavy tree and came 14 ps ahead of the partitions' at FF where SS was
-  balanced, and the registers behind clock gates are clocked 35 ps after the free
-  ones (the tree builder had given the free registers a subtree of their own behind
-  one more buffer, which the column tree leaves out). Which of these cost the
-  window, and how much, was not separated.
-- The record check fails with the top's figures from release-r1 (113.74 mW against
-  the recorded 106.02, setup -11.0 ps against +8.2). They are not recorded, because
-  the run does not sign off.
-- Mutant 19 of the top (`!pop` held at 1 in `derive_second` of the descriptor
-  queue) survives. A hand trace gives a sequence in which the queue's `load_row`
-  differs for one cycle while no walker loads, so it should not show at the
-  partition's ports; that is reasoning, not a proof. A SymbiYosys run (PDR) did not
-  finish, and no equivalence run is kept.
-- `make signoff` at acf2149 had a fault in its own script: the broken-chain run of
-  the top's scan shift passes when its check fails, and the script negated it, so
-  that step failed and skipped the final top's scan shift. The script is mended; on
-  the same build the final top's scan shift was run by hand (run record).
-- The top's SLVT share is 24.5%, against at most 25%.
-- CI takes 25 minutes against the aim of 20. The top's bench, coverage and mutants
-  group alone takes 22 minutes at 8 jobs.
+- Bank port timing (review finding B2). Each partition's bank window (setup at SS
+  plus hold at FF on its bank responses) must be positive before any balance of
+  the clocks can meet both. The top's reference registers and the partitions' port
+  flops share only the clock port, on branches of about 560 and 600 ps at SS, so
+  the 5% OCV on both takes about 60 ps of the window at SS and 40 ps at FF. What
+  is left depends on how each branch scales from SS to FF: the window grows when
+  the partitions' branch carries buffer delay (which nearly halves at FF) and the
+  top's branch carries wire delay. Measured windows:
+  - release-r1: -6.3 to +5.1 ps after the ECO's last step (setup -11.0 ps at SS
+    in sign-off);
+  - release-r2: -1.1 to +11.0 ps before the last step, after the ECO had put two
+    plain stages on the partitions' side; -8.3 to +23.9 ps in sign-off, after a
+    last step misled by the reset path below;
+  - the ECO run again on release-r2's database with the hold-buffer fix: -12.7 to
+    +1.6 ps after the last step, which had to move every partition earlier.
+  Moving partitions later with slower flavours widened the windows by about 20 ps
+  on release-r1, and moving them earlier narrowed them by about 10 ps on the rerun.
+  `runs/release-r2.rst` gives the figures. No balance of the present trees closes
+  every partition; sharing more of the clock path between the top's registers and
+  the partitions' branch, or shorter branches, are the next candidates.
+- On release-r2 the ECO's slew repair buffered the reset into partition 7 with a
+  hold buffer (185 ps of slew against the view's 80 ps, setup -21.1 ps at SS). The
+  hold buffers are now allowed only for hold repair (42ef40c); the ECO run again
+  with that change left no driver over its limit. `make signoff` has not run with it.
+- Sign-off's routing and DRC checks found one M3 corner-spacing violation on
+  release-r2 that the ECO's router did not report. Its cause was not looked into.
+- The tree stage balances its estimate 22 ps late, the estimate's error on
+  release-r1. On release-r2, with more folded stages, the error was 1 ps, so the
+  offset moved the top 35 ps past its target. It stays until a run shows which
+  balance gives the widest windows.
+- The partition's Liberty views, as the top's model in `make handoff`, give each
+  output one arc for early and late timing. For the top's model this is up to
+  34 ps optimistic for hold at SS (release-r1's databases), and the partition's
+  views are likely alike, so the top's sign-off may read hold on paths out of the
+  partitions optimistically. Flat timing (`scripts/flat_timing/run.sh`) times the
+  partitions as netlists and covers those paths; it was not measured separately.
+- `make handoff` builds every hand-off view, but fails on the top's timing model:
+  on release-r1's databases 13 ports miss their budgets at SS (12 bank responses,
+  as the layout does) and its output arcs are optimistic for hold, as above.
+- Mutant 19 of the top is proved equivalent only with `scan_en` low. With
+  `scan_en` free a bounded run showed it at `walker_load`, since `scan_en` opens
+  every clock gate. The interface specification defines the function only with
+  `scan_en` low.
 - The interface specification is open to two readings where the top model had
   to choose: when the distributor may read a link (the model reads one
   descriptor every four cycles, as the RTL does), and whether a BIST request in the
@@ -146,8 +163,9 @@ make ci
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state reset simulation, the partition's flow through placement with the
 flow and floorplan checks, the placed partition's scan shift, each of these checks
-also on a broken input, and `signoff run --early` on both levels, the top on its
-synthesized netlist. Independent steps run side by side, each into its own log in
+also on a broken input, the equivalence proof of the top's mutant 19 with a changed
+line that must fail (`make equivalence`), and `signoff run --early` on both levels,
+the top on its synthesized netlist. Independent steps run side by side, each into its own log in
 `build/ci_steps/`. `.ci/run` calls it. From a clean clone at commit 5d3c382, with
 an empty HOME, it printed `8 passed, 0 failed in 25 minutes` (25 min 39 s) on this
 machine, beside the release build's routing of the top. The top's bench, coverage
@@ -165,6 +183,8 @@ The other targets:
 | `make signoff` | the release build from an empty build folder: both levels to GDS, `signoff run` on both, and the project's own checks on the placed and final databases (floorplan and scan rules and the broken top, scan shift and broken chains, reset simulation, clock trees, a repeat of the ECO's last step, drop per rail, flat timing), listing each failure; independent steps run side by side, with logs in `build/signoff_steps/` |
 | `make eco-skew-repeat` | the ECO's last step again on its own input, compared line by line with the first run (`scripts/eco_repeat.sh`) |
 | `make model` | the Murphi models of the descriptor link and the partition pipeline |
+| `make equivalence` | the descriptor queue with mutant 19's change proved equivalent by k-induction as the walkers read it, and a change to the same line that the proof must reject (`tests/equivalence/run.sh`) |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels from the final databases of a `make signoff` run, into `build/handoff/` with `MANIFEST.csv`; it fails on a missing or empty file and on the checks of the top's timing model |
 | `scripts/scan_shift/run.sh LEVEL ODB` | scan shift simulation through every chain |
 | `scripts/flat_timing/run.sh TOP_ODB TOP_SPEF PARTITION_ODB PARTITION_SPEF` | the top with its eight partitions as netlists, at SS and FF |
 | `scripts/ir_report/run.sh` | worst drop per rail and level, its place and the power behind it, from the sign-off runs, and the sum of both levels at 1.25 times the peak against 3% |
