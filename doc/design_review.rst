@@ -145,7 +145,11 @@ yet.
        top's column clock tree, they miss: -4.3 ps of setup at SS into
        partition 0 and -0.7 ps of hold at FF into partition 4, and sign-off
        reads -11.0 and -0.26 ps (pending). The branches still share only the
-       clock port. Open (run record release-r1).
+       clock port. On run release-r2 each partition's window (setup at SS plus
+       hold at FF) was -8.3 to +23.9 ps in sign-off and -1.8 to +30.8 ps in flat
+       timing, after an ECO fault at partition 7's reset; the ECO run again
+       without it left -12.7 to +1.6 ps in its own extraction. Open (run records
+       release-r1 and release-r2).
    * - B3
      - The checkerboard gives each rail one bump per 5,000 um2. Near
        1.4 W/mm2 the top's drop came to about 4.7% with one source point a

@@ -26,6 +26,7 @@ tile-route-r3     GDS           -11.7             +3.2      0              0    
 tile-route-r4     GDS           -6.2     -12.0    +0.7      0              0     4,115       22,843
 tile-route-r5     GDS           +3.7     0        +4.0      0              0     4,121       22,843
 release-r1        GDS           +2.5     0        +2.2      0              0     4,146       
+release-r2        GDS           +2.5     0        +2.2      0              0     4,146       
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 The first two placements are at 16 rows and the others at 20. From an empty build
@@ -62,6 +63,7 @@ top-route-r7      GDS           -92.6             -45.3     0              0
 top-eco-4         GDS           -21.6    -5,468   -1.2      0              0     2,858
 top-eco-5         GDS           +8.2     0        +1.5      0              0     2,858
 release-r1        GDS           -11.0    -88      -0.26     0              0     2,858
+release-r2        GDS           -21.1             -19.9     0              1     2,774
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 top_place is the first placement on the 16-row partition. top_reset_copies is the same
@@ -93,4 +95,6 @@ drivers and the partitions' clock branches balanced by threshold voltage (run
 record top-eco-5); its figures are sign-off's, which printed SIGNOFF PASS.
 release-r1 is ``make signoff`` from an empty build folder with the clock trees of
 run record release-r1, at 8 threads for the partition and 12 for the top; its
-figures are sign-off's, and the top's printed SIGNOFF FAIL.
+figures are sign-off's, and the top's printed SIGNOFF FAIL. release-r2 is the same
+from commit 7b20401 (run record release-r2): its partition came out as release-r1's,
+and its top's figures are sign-off's (SIGNOFF FAIL, one DRC marker).

@@ -25,8 +25,8 @@ How it ran
 
 ``make signoff`` on a clean clone of commit 7b20401 with no build folder, at 8
 threads for the partition and 12 for the top, with both sign-off runs recording
-their figures in the clone's ``runs/signoff.csv``. It started at 00:59 and the top's
-sign-off ended after 3 hours 7 minutes.
+their figures in the clone's ``runs/signoff.csv``. It started at 00:59 and took 3 hours
+17 minutes.
 
 .. code-block:: text
 
@@ -42,6 +42,8 @@ sign-off ended after 3 hours 7 minutes.
    --- pass: clock trees of xseq_top, and the ECO's last step repeated (1398 s)
    --- pass: drop per rail at the peak workload, both levels
    --- pass: drop report fails on a bad input
+   --- FAIL: flat timing across the hierarchy
+   11 passed, 2 failed in 197 minutes
 
 The partition's flow, views and sign-off are unchanged from release-r1 and gave
 the same figures: ``SIGNOFF PASS xseq_tile: 27 passed``, setup +2.5 ps at SS, hold
@@ -123,6 +125,30 @@ at SS and 384.4 ps at FF. The bank requests kept +54 to +106 ps of setup and +57
 to +77 ps of hold. The partitions that the last step made late (6 and 7, with
 R-flavour buffers) have the widest windows: a later, more buffer-heavy partition
 branch gains setup at SS faster than it loses hold at FF.
+
+Flat timing (``scripts/flat_timing/run.sh``, the partitions as netlists on
+sign-off's extraction) failed: setup -23.5 ps at SS inside partition 7 (prefetch
+rows behind its slow reset), hold -6.7 ps at SS inside partition 7 and -20.4 ps at
+FF on bank responses into it. Its bank port by partition (ps):
+
+.. code-block:: text
+
+   partition   responses           requests            clock at the flop
+               setup SS  hold FF   setup SS  hold FF   SS      FF
+   u_tile0       +6.8      -5.3     +101.0    +54.9     596.3   402.9
+   u_tile1       +3.8      -5.6     +100.3    +55.1     596.9   403.3
+   u_tile2      +10.9      -0.4     +100.9    +50.8     601.5   407.4
+   u_tile3       +9.8      -0.7     +101.7    +50.1     600.7   406.7
+   u_tile4      +32.3      -8.4      +85.8    +54.0     613.2   403.1
+   u_tile5      +27.8     -12.0      +81.8    +57.4     619.5   415.0
+   u_tile6      +47.7     -19.0      +54.3    +70.2     643.0   420.7
+   u_tile7      +51.2     -20.4      +50.1    +70.0     646.9   421.2
+
+The port budgets count from the top's register nearest its mean arrival, 558.9 ps
+at SS and 384.4 ps at FF. As on release-r1, flat timing reads each window 6 to 8 ps
+wider than sign-off on the views. On these latencies the 5% OCV takes about
+0.05 x (559 + 597) = 58 ps at SS and 0.05 x (384 + 403) = 39 ps at FF from the
+window of partition 0, an estimate from the latencies.
 
 The ECO again, with hold buffers for hold repair only
 -----------------------------------------------------

@@ -67,8 +67,8 @@ the eight partitions in one column, the spine with the four SRAMs, and the bays.
 | drop per rail, both levels added, at 1.25 times the peak | 3% | VDD 1.168%, VSS 1.101% | `scripts/ir_report/run.sh`, release-r2 |
 | top clock tree | registers at ports within 30 ps of the mean | port registers 565.4 to 611.9 ps at SS, mean 575.4; all registers 565.1 to 632.6 ps (behind clock gates 610.3 mean, free 576.1); partition clock pins 414.4 to 465.9 ps at SS, 283.4 to 306.6 ps at FF; worst clock net slew 76.5 ps at SS against the 80 ps limit (70.7 at FF) | release-r2, `make clock-report-top` |
 | SLVT share of the top's cells | at most 25% | 15.6% (2,939 of 18,849 cells of the final netlist) | release-r2 |
-| flat timing across the hierarchy (bank port, review finding B2) | setup and hold met at SS and FF | missed: setup -12.5 ps at SS (inside the top, `u_slot_timer`), hold -0.7 ps at FF; bank responses -4.3 ps setup at SS (partition 0) and -0.7 ps hold at FF (partition 4), bank requests +79.9 ps setup at SS and +50.6 ps hold at FF; each partition's window in `runs/release-r1.rst` | `scripts/flat_timing/run.sh`, release-r1 |
-| memory BIST on the final top netlist | passes | passes: sign-off `gatesim`, 24 of 24 items, every top test on the synthesized and the final netlist | release-r1 |
+| flat timing across the hierarchy (bank port, review finding B2) | setup and hold met at SS and FF | missed: setup -23.5 ps at SS (inside partition 7, behind its slow reset), hold -20.4 ps at FF (bank responses into partition 7) and -6.7 ps at SS (inside partition 7); bank responses +3.8 ps setup at SS at worst (partition 1), bank requests +50.1 ps setup at SS and +50.1 ps hold at FF; each partition's window in `runs/release-r2.rst` | `scripts/flat_timing/run.sh`, release-r2 |
+| memory BIST on the final top netlist | passes | passes: sign-off `gatesim`, 24 of 24 items, every top test on the synthesized and the final netlist | release-r2 |
 The run records are in `runs/`. Figures that rest on the SRAM's typical view
 only are estimates.
 
