@@ -297,7 +297,9 @@ clock wire (51 ohm/um) the error was 55 ps on run release-r1, and the ECO below
 closed it with three plain buffers. The tree stage therefore estimates clock wires
 as M6, measures both sides as sign-off places the port budgets (the middle of the
 early and late arrival), and aims 22 ps later than the balance it wants, the error
-that remained with M6 on release-r1's databases. The final stage
+that remained with M6 on release-r1's databases. On release-r2, with two more
+folded stages, the estimate was within 1 ps of the extraction, so the top came
+27 ps after the partitions and the ECO balanced it on the partitions' side. The final stage
 of the top is an ECO on the routed block. It extracts the block with
 sign-off's rules, adds short buffer stages at the root of the earlier side until
 the top's registers stand within 12 ps of that balance at SS, and
