@@ -166,10 +166,10 @@ flow and floorplan checks, the placed partition's scan shift, each of these chec
 also on a broken input, the equivalence proof of the top's mutant 19 with a changed
 line that must fail (`make equivalence`), and `signoff run --early` on both levels,
 the top on its synthesized netlist. Independent steps run side by side, each into its own log in
-`build/ci_steps/`. `.ci/run` calls it. From a clean clone at commit 5d3c382, with
-an empty HOME, it printed `8 passed, 0 failed in 25 minutes` (25 min 39 s) on this
-machine, beside the release build's routing of the top. The top's bench, coverage
-and mutants group set that time (22 minutes at 8 jobs, against the 20 minutes
+`build/ci_steps/`. `.ci/run` calls it. From a clean clone at commit 0dc4f19, with
+an empty HOME, it printed `9 passed, 0 failed in 24 minutes` (24 min 38 s) on this
+machine, beside an ECO run of the top at low priority. The top's bench, coverage
+and mutants group set that time (21 minutes at 8 jobs, against the 20 minutes
 that the requirements aim at); the partition's flow took 18. The top's placement,
 its floorplan check and bad case and its placed scan shift run in `make signoff`.
 The other targets:
