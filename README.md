@@ -119,6 +119,8 @@ The top is not signed off on run release-r2; `signoff/pending` holds its rows:
   `scan_en` free a bounded run showed it at `walker_load`, since `scan_en` opens
   every clock gate. The interface specification defines the function only with
   `scan_en` low.
+- CI takes 24 minutes against the aim of 20. The top's bench, coverage and mutants
+  group alone takes 21 minutes at 8 jobs.
 - The interface specification is open to two readings where the top model had
   to choose: when the distributor may read a link (the model reads one
   descriptor every four cycles, as the RTL does), and whether a BIST request in the
@@ -189,7 +191,7 @@ The other targets:
 | `scripts/flat_timing/run.sh TOP_ODB TOP_SPEF PARTITION_ODB PARTITION_SPEF` | the top with its eight partitions as netlists, at SS and FF |
 | `scripts/ir_report/run.sh` | worst drop per rail and level, its place and the power behind it, from the sign-off runs, and the sum of both levels at 1.25 times the peak against 3% |
 
-`make signoff` runs outside CI. On run release-r1 the partition reached its views in
-44 minutes (beside a CI test), the top its GDS through the ECO in 1 hour 50 minutes
-at 12 threads, and the top's sign-off took 45 minutes at 8 jobs; the whole run took
-3 hours 28 minutes in all (`9 passed, 4 failed`). Its failures are the next work.
+`make signoff` runs outside CI. On run release-r2 the partition reached its views in
+38 minutes, the top its GDS through the ECO in 1 hour 29 minutes at 12 threads, and
+the top's sign-off took 58 minutes at 8 jobs beside the top's own checks; the whole
+run took 3 hours 17 minutes (`11 passed, 2 failed`). Its failures are the next work.
