@@ -278,8 +278,11 @@ the partitions' at SS (runs top-clock-folded and top-route), on partition views
 that left out the partition's own on-chip variation and input slew (see Partition
 views below). Flat timing on run top-eco-3, with the top 3.6 ps after the
 partitions at SS, read setup -12.3 ps at SS and hold +12.4 ps at FF on the bank
-responses, so the top's registers are now balanced to 8 ps before the partitions'
-at SS.
+responses, so the top's registers were then balanced to 8 ps before the
+partitions' at SS. The last step of the ECO (below) widens a partition's bank window
+when it moves the partition later with slower flavours and narrows it when it moves
+the partition earlier, so the top's registers are now balanced 27 ps after the
+partitions' at SS, which leaves every partition early (run release-r2).
 
 Sign-off holds every register at a top port to within 44 ps of the port
 registers' mean arrival, and one chain's last flop, at its scan output, sat on a

@@ -178,6 +178,45 @@ much again. On release-r1 the partitions started early, and moving them later wi
 slower flavours widened the windows by about 20 ps. This database was not signed
 off.
 
+The ECO with the partitions left early
+--------------------------------------
+
+The ECO was run a third time on the same flow database (8 threads), with the
+hold-buffer fix and ``TOP_CLOCK_LEAD=27``, so that it added no stage and left the
+top 27 ps after the partitions. The last step then started with the partitions
+early and moved them later with slower flavours:
+
+.. code-block:: text
+
+              before the last step          after it
+   partition  setup in  hold in  window     setup in  hold in  window
+   u_tile0     -26.5      17.1    -9.4         5.1      2.4      7.5
+   u_tile1     -24.8      16.4    -8.4         6.9      1.7      8.6
+   u_tile2     -24.4      21.4    -3.0         7.2      6.7     13.9
+   u_tile3     -25.7      22.9    -2.8         5.9      8.1     14.0
+   u_tile4     -32.6      29.3    -3.3         4.1     11.4     15.5
+   u_tile5     -28.6      25.0    -3.6         8.8      6.5     15.3
+   u_tile6     -28.5      19.6    -8.9         0.9      5.2      6.1
+   u_tile7     -43.8      21.2   -22.6        -8.9      4.5     -4.4
+
+Seven partitions end with windows of +6.1 to +15.5 ps. Partition 7 ends at -4.4 ps,
+with its setup out (the ``tile_idle`` path to the slot timer) at -7.3 ps, which
+stopped the step from clocking it later. Sign-off's timing and electrical groups
+alone (``--only slack,electrical``, so no sign-off) on this database:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.008937 ns (at least 0), u_reset_sync.g_tile[7].tile_copy$_DFF_P_/QN to u_tile7/rst_n; 2 of 8759 endpoints miss
+   figures: period_ns=0.888 setup_slack_ns=-0.008937 hold_slack_ns=0.00291
+
+Every bank port met setup at SS and hold at FF, and no pin was over its slew limit
+(the electrical group failed only on the stale pending row). The one miss is the
+reset into partition 7, the partition farthest from the reset copies, whose
+``tile_idle`` path also held it back. ``TOP_CLOCK_LEAD`` is now 27 and the
+estimate's offset 0 (release-r2's tree), so that the next ``make signoff`` builds
+this state from the start. The rest of sign-off was not run on this database.
+
 Checked and not checked
 -----------------------
 

@@ -324,13 +324,8 @@ lassign [clock_gap] top tiles
 utl::info FLW 952 [format "Top registers at %.1f ps, partition registers at %.1f ps before balancing." $top $tiles]
 # The top's registers are balanced to TOP_CLOCK_LEAD ps after the partitions' at SS,
 # on the extraction of the routed block: the estimate here aims TOP_CLOCK_ESTIMATE_OFFSET
-# ps later.
-# The partitions' branch keeps more of its delay at FF than the balancing stages do,
-# so the partitions' registers still come after the top's there, and each path into a
-# partition needs that much hold delay. Balanced 5 ps the other way, the tree stage's
-# hold repair stopped at -3.9 ps on bank responses, whose setup leaves no room for
-# more delay; balanced 13 ps this way, it met hold (runs top-route and
-# top-clock-folded).
+# ps later. The lead leaves the partitions early for their bank responses, to be
+# moved later by the ECO's last step (config.mk).
 set lead [expr {$::env(TOP_CLOCK_LEAD) + $::env(TOP_CLOCK_ESTIMATE_OFFSET)}]
 set side_net $port_net
 set keep [expr {$top < $tiles + $lead ? [$tile_root getName] : [list]}]

@@ -101,21 +101,20 @@ export TOP_CLOCK_GATE_SINKS = 16
 export TOP_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export TOP_CLOCK_GATE_SPAN = 40
 # The top's registers are clocked this much after the partitions' at SS (clock.tcl,
-# eco.tcl); a negative lead clocks them before. Later top registers give bank responses
-# into the partitions more hold at FF and less setup at SS. With the partition's views
-# now carrying its on-chip variation, flat timing on run top-eco-3 (top 3.6 ps after the
-# partitions at SS) read setup -12.3 ps at SS and hold +12.4 ps at FF on bank responses,
-# so the top's registers now come before the partitions'.
-export TOP_CLOCK_LEAD = -8
+# eco.tcl); a negative lead clocks them before. The partitions then start early for
+# their bank responses, and the ECO's last step moves each later with slower
+# flavours, which widens its bank window (setup at SS plus hold at FF), since a
+# slower buffer gains about twice as much delay at SS as at FF. On release-r2's flow
+# database the ECO with the lead at -8 put two stages on the partitions' side and
+# its last step had to move them earlier: windows -12.7 to +1.6 ps. With the lead at
+# 27 it added none, and the windows came out -4.4 to +15.5 ps; sign-off's timing on
+# that database missed only setup into partition 7's reset, by 8.9 ps.
+export TOP_CLOCK_LEAD = 27
 # On placement estimates (clock wires as M6, clock.tcl) the top's registers read this
-# much later against the partitions' than on sign-off's extraction of the routed block:
-# 33 ps before them estimated and 55 ps extracted, on run release-r1, with three
-# folded stages. The tree stage balances the estimate to TOP_CLOCK_LEAD plus this, and
-# the ECO balances the extraction to TOP_CLOCK_LEAD. With five folded stages (run
-# release-r2) the estimate and the extraction agreed within 1 ps, so the top came 27 ps
-# after the partitions and the ECO put two stages on the partitions' side, whose delay
-# at FF is half that at SS and so widened every bank window.
-export TOP_CLOCK_ESTIMATE_OFFSET = 22
+# much later against the partitions' than on sign-off's extraction of the routed block.
+# It was 22 ps on release-r1, with three folded stages and three plain ones, and 1 ps
+# on release-r2, with five folded stages, which is the tree that the stage builds now.
+export TOP_CLOCK_ESTIMATE_OFFSET = 0
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export TOP_SDC_FILE = $(TOP_DIR)/func.sdc
 # The tree stage's hold repair at 5 ps, on placement parasitics, left -20 ps at FF once

@@ -90,22 +90,23 @@ The top is not signed off on run release-r2; `signoff/pending` holds its rows:
     plain stages on the partitions' side; -8.3 to +23.9 ps in sign-off, after a
     last step misled by the reset path below;
   - the ECO run again on release-r2's database with the hold-buffer fix: -12.7 to
-    +1.6 ps after the last step, which had to move every partition earlier.
-  Moving partitions later with slower flavours widened the windows by about 20 ps
-  on release-r1, and moving them earlier narrowed them by about 10 ps on the rerun.
-  `runs/release-r2.rst` gives the figures. No balance of the present trees closes
-  every partition; sharing more of the clock path between the top's registers and
-  the partitions' branch, or shorter branches, are the next candidates.
+    +1.6 ps after the last step, which had to move every partition earlier;
+  - the ECO run a third time with the top balanced 27 ps after the partitions:
+    -4.4 to +15.5 ps (only partition 7 negative), and sign-off's timing group
+    alone on that database met every bank port (hold +2.9 ps at FF) and missed
+    only setup into partition 7's reset, by 8.9 ps at SS. The lead is now 27
+    ps; `make signoff` has not run with it.
+  Moving partitions later with slower flavours widened the windows by about 20 ps,
+  and moving them earlier narrowed them by about 10 ps. `runs/release-r2.rst` gives
+  the figures. Partition 7, the farthest from the top's logic, is held between its
+  reset path in and its `tile_idle` path out; sharing more of the clock path between
+  the top's registers and the partitions' branch would widen every window.
 - On release-r2 the ECO's slew repair buffered the reset into partition 7 with a
   hold buffer (185 ps of slew against the view's 80 ps, setup -21.1 ps at SS). The
   hold buffers are now allowed only for hold repair (42ef40c); the ECO run again
   with that change left no driver over its limit. `make signoff` has not run with it.
 - Sign-off's routing and DRC checks found one M3 corner-spacing violation on
   release-r2 that the ECO's router did not report. Its cause was not looked into.
-- The tree stage balances its estimate 22 ps late, the estimate's error on
-  release-r1. On release-r2, with more folded stages, the error was 1 ps, so the
-  offset moved the top 35 ps past its target. It stays until a run shows which
-  balance gives the widest windows.
 - The partition's Liberty views, as the top's model in `make handoff`, give each
   output one arc for early and late timing. For the top's model this is up to
   34 ps optimistic for hold at SS (release-r1's databases), and the partition's
