@@ -64,6 +64,7 @@ top-eco-4         GDS           -21.6    -5,468   -1.2      0              0    
 top-eco-5         GDS           +8.2     0        +1.5      0              0     2,858
 release-r1        GDS           -11.0    -88      -0.26     0              0     2,858
 release-r2        GDS           -21.1             -19.9     0              1     2,774
+top-eco-lead      GDS           -8.9              +2.9      0
 ================= ============= ======== ======== ========= ============== ===== =========== =============
 
 top_place is the first placement on the 16-row partition. top_reset_copies is the same
@@ -97,4 +98,7 @@ release-r1 is ``make signoff`` from an empty build folder with the clock trees o
 run record release-r1, at 8 threads for the partition and 12 for the top; its
 figures are sign-off's, and the top's printed SIGNOFF FAIL. release-r2 is the same
 from commit 7b20401 (run record release-r2): its partition came out as release-r1's,
-and its top's figures are sign-off's (SIGNOFF FAIL, one DRC marker).
+and its top's figures are sign-off's (SIGNOFF FAIL, one DRC marker). top-eco-lead
+is the ECO again on release-r2's flow database with the top balanced 27 ps after
+the partitions (run record release-r2); its figures are sign-off's timing group
+alone, without the rest of sign-off.
