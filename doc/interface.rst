@@ -185,7 +185,8 @@ Flush, idle, status and reset
 
 ``desc_flush`` high in a cycle empties the queue and every walker, sets both
 lanes' next free slots to 0 and clears ``reject_count``. Requests in flight,
-rows and lanes are left as they are. The top flushes a tile only outside its
+rows and lanes are left as they are. A flush wins over a reject or a load of
+the queue head in the same cycle. The top flushes a tile only outside its
 exchange, when nothing is in flight.
 
 ``tile_idle`` is high in cycle c when in cycle c-1 the queue was empty, no
@@ -254,7 +255,9 @@ begins at the fourth rising edge after it rises. Nothing at ``ingress`` or
 request that arrives during reset is dropped without setting the refused bit.
 ``rst_n`` must stay low for at least five ``clk`` cycles. The program
 SRAMs keep their contents, but every program is marked unloaded, so a COMMIT
-is needed before the next exchange. A BIST run in progress is abandoned.
+is needed before the next exchange. A BIST run in progress is abandoned. The
+top's ``status_error`` is low from the third rising edge after ``rst_n``
+falls.
 ``trst_n`` resets the test access port alone, and the core logic, a BIST run
 included, goes on.
 
@@ -278,6 +281,8 @@ header bits  field  meaning
 38:32        count  descriptors of COMMIT, 0 to 64
 ============ ====== ======================================================================
 
+Other header bits are ignored.
+
 - PROGRAM_WRITE writes its payload words to consecutive program words of the
   tile from ``word`` on. A payload word beyond word 127 is dropped and counted
   as a packet error. A word is accepted only if no BIST is running and neither
@@ -297,8 +302,10 @@ header bits  field  meaning
 Each count is eight bits and saturates at 255. The members of an exchange are
 the tiles that were loaded before any configuration word of the cycle in which
 ``sync_start`` is accepted. A program word in that cycle therefore leaves its
-tile a member with no program, and a COMMIT in that cycle makes its tile a
-non-member that waits for the exchange to end.
+tile a member with no program, and a COMMIT in that cycle makes an unloaded
+tile a non-member that waits for the exchange to end. A COMMIT in that cycle of
+a tile that was already loaded keeps it a member and restarts its program from
+descriptor 0.
 
 Every accepted program word, COMMIT and BIST start at the ingress or core in
 port cycle c raises ``desc_flush`` of the tiles it affects in cycle c+2. For a
@@ -323,12 +330,16 @@ the next free port cycle, and when both tiles of an SRAM can be served they
 alternate, tile 2k first after reset. An even read in cycle P raises
 ``desc_valid`` in cycle P+4, so a COMMIT at the ingress port in cycle c gives
 the first ``desc_valid`` in cycle c+6. A tile's next descriptor is read only
-when the tile has no read in flight and its link is empty, or was offered in the
-cycle before with ``desc_ready`` high, so the distributor never reads more than
-one descriptor ahead of a stalled link. Outside an exchange it fills the tile's queue and idle walkers ahead of
+when the tile has no read in flight and its link is empty, or offers a
+descriptor for the first time with ``desc_ready`` high in the cycle before, so
+that the beat is taken in this cycle. The distributor therefore never reads
+more than one descriptor ahead of a stalled link. Outside an exchange it fills the tile's queue and idle walkers ahead of
 ``sync_start``. When an exchange ends, it starts every loaded tile's program
 from descriptor 0 again, for the next exchange. A tile that is loaded while an
-exchange runs without it waits for that exchange to end.
+exchange runs without it waits for that exchange to end. A COMMIT that waits
+for an exchange to end gives its first ``desc_valid`` at the later of c+6 and
+five cycles after ``sync_done``, or later while the SRAM's port serves the
+other tile.
 
 Exchange and slot timer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,18 +349,34 @@ running and no BIST is running. The tiles then see ``slot_active = 1`` and
 ``slot_count = 0`` in cycle c+3, and lane slot 0 is on the lanes in cycle
 ``c + R + 8``. Every tile that is loaded at the start is in the exchange. All eight
 tiles see ``slot_active`` and ``slot_count``, so every tile's
-``underrun_count`` clears when an exchange starts. A tile's part ends in the
-first cycle y in which it is unloaded, or all its descriptors have been handed
-over with no read in flight, its link is empty, no descriptor was handed over
-in cycle y-1, and ``tile_idle`` is high. When every member's part has ended,
-``slot_active`` falls at the tiles and ``sync_done`` pulses high in cycle y+1,
-which is within 8 cycles of the last lane word. An exchange with no members
-has ``slot_active`` high only in cycle c+3 and ``sync_done`` in cycle c+4.
+``underrun_count`` clears when an exchange starts. ``sync_start`` high during an
+exchange is ignored. ``sync_start`` high while BIST runs is ignored and counted
+in ``sync_ignored_count``.
+
+A tile's part ends in the first cycle y in which it is unloaded or has had all
+its descriptors handed over, and has no read in flight, an empty link, no
+descriptor handed over in cycle y-1 and ``tile_idle`` high. A program word at
+the port in cycle c unloads its tile from cycle c+2. When every member's part
+has ended, ``slot_active`` falls at the tiles and ``sync_done`` pulses high in
+cycle y+1. When the members' last descriptors are sent, this is within 8 cycles
+of the last lane word. An exchange with no members has ``slot_active`` high
+only in cycle c+3 and ``sync_done`` in cycle c+4.
+
 From the ``sync_done`` cycle on, ``sync_start``, configuration words and BIST
-requests are treated as outside the exchange, and the distributor's first
-offer for the next exchange comes at least five cycles later.
-``sync_start`` high during an exchange is ignored. ``sync_start`` high while
-BIST runs is ignored and counted in ``sync_ignored_count``.
+starts are treated as outside the exchange. A BIST start counts at port cycle
+a-1 of the core cycle a in which it is judged, so one judged in the
+``sync_done`` cycle itself is refused. The distributor's first offer for the
+next exchange comes at least five cycles later. After ``sync_done`` in cycle x
+a tile's walkers hold descriptor i of its program from cycle x+9+4i at the
+earliest, and from x+11+4i in the tile of an SRAM that is served second. After
+a COMMIT at port cycle c they hold it from c+10+4i at the earliest. A
+descriptor that a walker first holds after the window of its first slot has
+closed loses its first words, and one first held at ``D > 0`` absorbs only
+``R - D`` cycles of bank-conflict slip. For example, at R = 10 a tile served
+second holds descriptor 1 from x+15. If that descriptor starts at slot 0 and
+``sync_start`` comes in the ``sync_done`` cycle, the window of slot 0 has
+closed and its first two words are skipped. With ``sync_start`` one cycle later
+the walker holds it in the last cycle of the window.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -359,13 +386,13 @@ words: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). A run
 ends within 2,600 cycles of its acceptance and leaves every SRAM at zero. A read that differs
 from the expected word marks its SRAM failed.
 
-A start request from the test access port is accepted in core cycle a
-only if no exchange is running, ``ingress_valid`` was low at the port in
-cycle a-1,
-no BIST is running, and ``sync_start`` is not accepted in the same cycle (a tie
-goes to ``sync_start``). A refused request sets the refused bit. An accepted
-one clears it, marks every program unloaded and flushes every tile. Its memory
-operations run in cycles a+1 to a+2560 and busy falls at the end of a+2563.
+A start request from the test access port is accepted in core cycle a only
+if, at the port in cycle a-1, no exchange is running, ``ingress_valid`` is low
+and ``sync_start`` is low (a tie goes to ``sync_start``), and no BIST is
+running. A refused request sets the refused bit. An accepted one clears it,
+marks every program unloaded and flushes every tile. Its memory operations run
+in cycles a+1 to a+2560 and busy falls at the end of a+2563. ``sync_start``,
+program words and COMMIT at the port in cycles a to a+2562 meet the run.
 During a run pass is low and the failed bits gather. A new request is taken
 only once the previous request and its acknowledge have both returned low.
 
@@ -379,7 +406,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (captures
 instruction code   bits   data register
 =========== ====== ====== =============================================================
 IDCODE      0001   32     ``0x1005E001`` (manufacturer field unassigned)
-BIST_CTRL   0010   1      Update-DR with 1 requests a BIST start, captures the request
+BIST_CTRL   0010   1      BIST start request, below
 BIST_STATUS 0011   8      BIST status, below
 STATUS      0100   224    status snapshot, below
 BYPASS      1111   1      bypass; every other code selects it too
@@ -387,18 +414,23 @@ BYPASS      1111   1      bypass; every other code selects it too
 
 BIST_STATUS: bit 0 busy, bit 1 done (a run has ended since ``rst_n``), bit 2
 pass (the last run found no error), bit 3 refused (the last request was
-refused), bits 7:4 failed SRAMs of the last run. It reaches the ``tck`` side up
-to seven ``tck`` cycles after the core changes it. BIST_CTRL captures the
-request level. Update-IR and Update-DR act on the falling edge of ``tck``, and
-``tdo`` holds its value outside the shift states.
+refused), bits 7:4 failed SRAMs of the last run. ``rst_n`` clears every bit of
+BIST_STATUS. It reaches the ``tck`` side up to seven ``tck`` cycles after the
+core changes it. In BIST_CTRL, Update-DR with 1 raises a start request, which
+clears itself once the core has accepted or refused it, and Update-DR with 0
+changes nothing. Capture-DR reads the request. Update-IR and Update-DR act on
+the falling edge of ``tck``, and ``tdo`` holds its value outside the shift
+states.
 
 STATUS: for tile t, bits ``24t+15 : 24t`` are ``underrun_count`` and
 ``24t+23 : 24t+16`` are ``reject_count``. Bits 199:192 are
 ``write_drop_count``, 207:200 ``sync_ignored_count``, 215:208
 ``packet_error_count`` and 223:216 each tile's ``status_error``. The core takes
 the snapshot when Update-IR selects STATUS. It is ready three ``tck`` edges
-later, and a Capture-DR before that reads zeros. ``status_error`` in cycle c+1
-shows any tile's ``status_error`` or a non-zero count of cycle c. A
+later, and a Capture-DR before that reads zeros. A count changed by the word
+or ``sync_start`` of port cycle c shows its new value from cycle c+2.
+``status_error`` in cycle c+1 shows any tile's ``status_error`` or a non-zero
+count of cycle c. A
 CLEAR_STATUS clears the counts before a same-cycle ignored ``sync_start`` is
 counted. A program word beyond 127 and a COMMIT count above 64 are packet
 errors, not drops. The BIST request and both status registers cross
