@@ -136,7 +136,7 @@ yet.
        alone takes 35 to 55 ps at SS.
      - serious
      - Clock OCV comes off first. The top's west channel gets about 55 ps and
-       the partition about 190 ps, a port delay of 661 ps in its own timing.
+       the partition about 190 ps, a port delay of 671 ps in its own timing.
        The top's tree is built to the partition's insertion delay to keep the
        unshared branches short.
      - Flat timing across the hierarchy at SS and FF (``scripts/flat_timing/run.sh``):

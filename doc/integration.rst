@@ -16,10 +16,8 @@ sizes, budgets and floorplan behind these notes are derived in
 Outline and layers
 ------------------
 
-The block is about 86 um wide and 876 um tall. This is an estimate until the
-partition's outline is set from its first full-size placement, and the LEF
-gives the exact outline. Signals use M1 to M7, and M8 and M9 carry the block's
-own power grid. The chip routes nothing over the block.
+The block is 91.584 um wide and 962.496 um tall. Signals use M1 to M7, and M8
+and M9 carry the block's own power grid. The chip routes nothing over the block.
 
 Pins
 ----
@@ -108,8 +106,11 @@ exchange. In ``test_mode`` the synchronizer is bypassed and the tester
 controls the reset directly through ``rst_n``.
 
 ``trst_n`` is asynchronous and active low and resets the test access port
-alone. It has no synchronizer, and the constraints assume that it is released
-while ``tck`` is stopped.
+alone. It has no synchronizer, so it must be released while ``tck`` is stopped.
+No flop of the port then loads near the release. The port's copy of
+BIST_STATUS loads on any rising ``tck`` edge at which the core's status has
+moved, whatever the TAP's state, so a release near a running ``tck`` edge can
+leave it wrong for a few ``tck`` cycles.
 
 Scan
 ----

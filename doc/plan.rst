@@ -613,20 +613,21 @@ clock OCV take 54 ps and the data derate about 40 ps. The partition keeps
 up to 300 um of buffered route from the spine through a routing bay to the
 farthest tile.
 
-The slot broadcast is the exception. ``slot_active`` decides every walker's
-next distance through 11 levels of logic, which took 275 ps in the first
-routed partition and missed its 300 ps share by 36 ps at sign-off. The top's
-slot timer reached the farthest partition with about 100 ps to spare in the
-placed top, so the partition keeps 350 ps of the slot inputs and the top 444 ps.
+The slot broadcast and the reset are the exception. ``slot_active`` decides every
+walker's next distance through 11 levels of logic, which took 275 ps in the first
+routed partition and missed its 300 ps share by 36 ps at sign-off, and ``rst_n``
+reaches every register and clock gate enable through a buffer tree of about
+100 ps. The top's slot timer and reset pipeline reached the farthest partition
+with 50 to 100 ps to spare in the placed top, so the partition keeps 350 ps of
+``slot_count``, ``slot_active`` and ``rst_n`` and the top 444 ps.
 
 ================================================= ======== ========= ==========
 ports                                             share    input     output
 ================================================= ======== ========= ==========
 ``bank_rsp_data``, ``bank_req_*``                 190 ps   671 ps    671 ps
 ``lane_*``                                        250 ps             611 ps
-``desc_valid``, ``desc_data``, ``desc_flush``,    300 ps   561 ps
-``rst_n``
-``slot_count``, ``slot_active``                   350 ps   511 ps
+``desc_valid``, ``desc_data``, ``desc_flush``     300 ps   561 ps
+``slot_count``, ``slot_active``, ``rst_n``        350 ps   511 ps
 ``desc_ready``, ``tile_idle``, ``status_error``,  300 ps             561 ps
 ``underrun_count``, ``reject_count``
 ================================================= ======== ========= ==========

@@ -92,4 +92,4 @@ reason = "the core reset asserts asynchronously and is released through the two-
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n resets the test access port asynchronously; the tester releases it with tms high, so the port stays in Test-Logic-Reset whichever tck edge the release meets"
+reason = "trst_n resets the test access port asynchronously and is released while tck is stopped, so no flop of the port loads near the release"

@@ -82,9 +82,9 @@ set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous reset has no hold relation to the clock that it resets against.
 set_false_path -hold -from [get_ports rst_n]
 
-# trst_n resets the test access port alone. The tester releases it with tms high, so the
-# port stays in Test-Logic-Reset whatever tck edge the release meets, and a quarter of the
-# tck period bounds the net and nothing more.
+# trst_n resets the test access port alone and is released while tck is stopped, so no
+# flop of the port loads near the release, and a quarter of the tck period bounds the net
+# and nothing more.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 # An asynchronous reset has no hold relation to the clock that it resets against.
 set_false_path -hold -from [get_ports trst_n]

@@ -25,7 +25,8 @@ which are in `runs/signoff.csv`. The top printed `SIGNOFF FAIL xseq_top: 25 pass
 failed: routing, drc, record; open: slack, electrical`. The ECO's slew repair had
 buffered the reset into partition 7 with a hold buffer (185 ps of slew, setup
 -21.1 ps at SS), its last step then sped the partitions' clock branch up to mend
-that, and hold on bank responses missed by up to 19.9 ps at FF. One M3
+that, and hold on bank responses missed at FF into every partition but
+partition 2, by up to 19.9 ps into partition 7. One M3
 corner-spacing marker is the top's first DRC miss. The hold buffer is fixed at
 42ef40c; with it the ECO, run again on release-r2's database, left each partition's
 bank window (setup at SS plus hold at FF) between -12.7 and +1.6 ps in its own
@@ -50,7 +51,7 @@ the eight partitions in one column, the spine with the four SRAMs, and the bays.
 | top's own cells | about 16,000 (limit 32,000 x 1.5) | 10,570 standard cells synthesized (sign-off's count), reported as is; 2,858 um2 of cells routed | top-eco-5 |
 | partition sign-off | SIGNOFF PASS | PASS, 27 checks: setup +2.5 ps at SS, hold +2.2 ps at FF, 11.75 mW, 0 DRC and routing violations, LVS and equivalence clean | release-r1 |
 | partition drop at the peak workload | 0.4% per rail | VDD 0.326%, VSS 0.267%, at 11.75 mW (sign-off `ir`) | release-r1 |
-| partition clock tree | registers at ports within 30 ps of the mean | insertion 162.3 ps mean at SS (108.5 at FF), 39.1 ps between first and last register, port registers 144.5 to 183.6 ps; worst clock net slew 69.8 ps at SS against the 80 ps limit | release-r1, `make clock-report-tile` |
+| partition clock tree | registers on port paths within 44 ps (5% of the period) of the mean arrival at every corner, sign-off `clocks` | passed in sign-off; insertion 162.3 ps mean at SS (108.5 at FF), 39.1 ps between first and last register, port registers 144.5 to 183.6 ps; worst clock net slew 69.8 ps at SS against the 80 ps limit | release-r1, `make clock-report-tile` |
 | partition utilization, 2:1 outline | 58% at placement | 58.2% placed (tile-place-rows20); 62.7% routed with the tree and hold buffers | release-r1 |
 | SLVT share of partition cells | at most 25% | 12.1% | release-r1 |
 | scan chains of the partition | at most 600 flops | 8 chains of 447 or 448, every flop on a chain | release-r1 |
@@ -62,10 +63,10 @@ the eight partitions in one column, the spine with the four SRAMs, and the bays.
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor, mutant 19 in the descriptor queue, is proved equivalent as the walkers read the queue, with `scan_en` low (`make equivalence`) | `signoff --only mutants`, `tests/equivalence/run.sh` |
 | coverage, lines and branches | 90% each | partition 93.3% and 100%, top 96.4% and 99.3% | `signoff --only coverage` |
 | top detailed routing | no violation | 0 in the flow (12,537 after the first pass) and 0 after the ECO's routing (12,585 after the first pass); sign-off's routing and DRC checks found one M3 corner-spacing violation | release-r2 |
-| top sign-off | SIGNOFF PASS | FAIL, 25 checks passed: setup -21.1 ps at SS (the reset into partition 7), hold -19.9 ps at FF (631 endpoints, bank responses into partitions 4 to 7), the reset pin of partition 7 at 185 ps of slew against 80, one M3 corner-spacing marker; LVS and equivalence clean; rows in `signoff/pending` | release-r2 |
+| top sign-off | SIGNOFF PASS | FAIL, 25 checks passed: setup -21.1 ps at SS (the reset into partition 7), hold -19.9 ps at FF (631 endpoints, bank responses into every partition but partition 2, worst into partition 7), the reset pin of partition 7 at 185 ps of slew against 80, one M3 corner-spacing marker; LVS and equivalence clean; rows in `signoff/pending` | release-r2 |
 | top drop at the peak workload | 2.0% per rail | VDD 0.608% at `u_tile6`, VSS 0.614% at `u_tile4`, at 113.37 mW (sign-off `ir`) | release-r2 |
 | drop per rail, both levels added, at 1.25 times the peak | 3% | VDD 1.168%, VSS 1.101% | `scripts/ir_report/run.sh`, release-r2 |
-| top clock tree | registers at ports within 30 ps of the mean | port registers 565.4 to 611.9 ps at SS, mean 575.4; all registers 565.1 to 632.6 ps (behind clock gates 610.3 mean, free 576.1); partition clock pins 414.4 to 465.9 ps at SS, 283.4 to 306.6 ps at FF; worst clock net slew 76.5 ps at SS against the 80 ps limit (70.7 at FF) | release-r2, `make clock-report-top` |
+| top clock tree | registers on port paths within 44 ps (5% of the period) of the mean arrival at every corner, sign-off `clocks` | passed in sign-off; in the clock report (late arrivals, derated) port registers 565.4 to 611.9 ps at SS, the latest 36.5 ps after their mean of 575.4; all registers 565.1 to 632.6 ps (behind clock gates 610.3 mean, free 576.1); partition clock pins 414.4 to 465.9 ps at SS, 283.4 to 306.6 ps at FF; worst clock net slew 76.5 ps at SS against the 80 ps limit (70.7 at FF) | release-r2, `make clock-report-top` |
 | SLVT share of the top's cells | at most 25% | 15.6% (2,939 of 18,849 cells of the final netlist) | release-r2 |
 | flat timing across the hierarchy (bank port, review finding B2) | setup and hold met at SS and FF | missed: setup -23.5 ps at SS (inside partition 7, behind its slow reset), hold -20.4 ps at FF (bank responses into partition 7) and -6.7 ps at SS (inside partition 7); bank responses +3.8 ps setup at SS at worst (partition 1), bank requests +50.1 ps setup at SS and +50.1 ps hold at FF; each partition's window in `runs/release-r2.rst` | `scripts/flat_timing/run.sh`, release-r2 |
 | memory BIST on the final top netlist | passes | passes: sign-off `gatesim`, 24 of 24 items, every top test on the synthesized and the final netlist | release-r2 |
@@ -122,11 +123,7 @@ The top is not signed off on run release-r2; `signoff/pending` holds its rows:
   `scan_en` low.
 - CI takes 24 minutes against the aim of 20. The top's bench, coverage and mutants
   group alone takes 21 minutes at 8 jobs.
-- The interface specification is open to two readings where the top model had
-  to choose: when the distributor may read a link (the model reads one
-  descriptor every four cycles, as the RTL does), and whether a BIST request in the
-  `sync_done` cycle counts as inside the exchange (the RTL refuses it, and so does
-  the model). The model sets BIST's failed bits about three cycles before the RTL,
+- The top model sets BIST's failed bits about three cycles before the RTL,
   which shows only through BIST_STATUS, read when settled.
 
 ## RTL freeze
