@@ -121,8 +121,9 @@ The top is not signed off on run release-r2; `signoff/pending` holds its rows:
   `scan_en` free a bounded run showed it at `walker_load`, since `scan_en` opens
   every clock gate. The interface specification defines the function only with
   `scan_en` low.
-- CI takes 24 minutes against the aim of 20. The top's bench, coverage and mutants
-  group alone takes 21 minutes at 8 jobs.
+- CI took 19 minutes on an idle machine (aebcfba) and 24 minutes beside an ECO
+  run (0dc4f19), against the aim of 20, so a busy machine puts it over. The top's
+  bench, coverage and mutants group sets the time.
 - The top model sets BIST's failed bits about three cycles before the RTL,
   which shows only through BIST_STATUS, read when settled.
 
@@ -166,11 +167,12 @@ flow and floorplan checks, the placed partition's scan shift, each of these chec
 also on a broken input, the equivalence proof of the top's mutant 19 with a changed
 line that must fail (`make equivalence`), and `signoff run --early` on both levels,
 the top on its synthesized netlist. Independent steps run side by side, each into its own log in
-`build/ci_steps/`. `.ci/run` calls it. From a clean clone at commit 0dc4f19, with
-an empty HOME, it printed `9 passed, 0 failed in 24 minutes` (24 min 38 s) on this
-machine, beside an ECO run of the top at low priority. The top's bench, coverage
-and mutants group set that time (21 minutes at 8 jobs, against the 20 minutes
-that the requirements aim at); the partition's flow took 18. The top's placement,
+`build/ci_steps/`. `.ci/run` calls it. From a clean clone at commit aebcfba, with
+an empty HOME, it printed `9 passed, 0 failed in 19 minutes` (19 min 14 s) on this
+machine with nothing else running. The top's bench, coverage and mutants group set
+that time (17 minutes at 8 jobs, against the 20 minutes that the requirements aim
+at for the whole run); the partition's flow took 12. At commit 0dc4f19, beside an
+ECO run of the top at low priority, it took 24 min 38 s. The top's placement,
 its floorplan check and bad case and its placed scan shift run in `make signoff`.
 The other targets:
 
