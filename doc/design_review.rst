@@ -88,8 +88,10 @@ yet.
        The core side of the start handshake resets from the synchronized
        request level.
      - Bench runs ``xseq_top_tb`` bist_refused (refusal, then ``rst_n`` alone
-       and ``trst_n`` alone start nothing) and bist_pass (programs unloaded,
-       ``sync_start`` ignored and counted).
+       and ``trst_n`` alone start nothing), bist_pass (programs unloaded,
+       ``sync_start`` ignored and counted) and bist_sync_tie (``sync_start``
+       in the last port cycle that meets a run is ignored, and one a cycle
+       later starts an exchange).
    * - L3
      - A 129-word PROGRAM_WRITE is cut by ``rst_n`` at word 40, and reset ends
        at word 60. The decoder takes word 61 as a header and the words after

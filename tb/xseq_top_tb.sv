@@ -1270,7 +1270,8 @@ module xseq_top_tb;
       logic [255:0] model_out;
       tap_dr(8, '0, dut_out, model_out);
       if (dut_out[7:0] != 8'b0000_1110)
-        fail($sformatf("BIST_STATUS %b about 2,650 cycles after the request, expected 00001110 (refused, pass, done)", dut_out[7:0]));
+        fail($sformatf("BIST_STATUS %b read %0d cycles after the request, expected 00001110 (refused, pass, done)",
+                       dut_out[7:0], cycle - update_cycle));
       if (compare_on && model_out[7:0] != 8'b0000_1110)
         fail($sformatf("model BIST_STATUS %b", model_out[7:0]));
     end
@@ -1570,15 +1571,24 @@ module xseq_top_tb;
 
   // The request reaches the core in some cycle A. A sync_start before or in A
   // must win, and one after A finds BIST running and is counted as ignored.
-  // Offsets count from the cycle in which the Update-DR edge falls.
+  // Offsets count from the cycle in which the Update-DR edge falls. The first
+  // offset that BIST wins puts sync_start in the cycle a in which the run was
+  // accepted, so every run of the sweep is accepted that many cycles after its
+  // Update-DR edge. The runs that BIST wins then probe the end of the run in
+  // turn: a sync_start in port cycle a+2562 meets the run and is ignored, and
+  // one in a+2563 starts an exchange.
   task automatic test_bist_sync_tie();
     logic [127:0] descriptors[$];
     int exchange_wins;
     int bist_wins;
+    int accept_offset;
+    int end_probes [2];
     watchdog_cycles = 120000;
     power_on_reset();
     exchange_wins = 0;
     bist_wins = 0;
+    accept_offset = 0;
+    end_probes = '{0, 0};
     tap_ir(IR_BIST_CTRL);
     for (int offset = -2; offset < 8; offset++) begin
       int update_cycle;
@@ -1609,13 +1619,21 @@ module xseq_top_tb;
       exchange_seen = lane_records.size() != 0 || sync_done_cycles.size() != 0;
       if (exchange_seen) begin
         exchange_wins++;
+        if (bist_wins != 0)
+          fail($sformatf("offset %0d: sync_start won after BIST had won at an earlier offset", offset));
         verify_exchange($sformatf("offset %0d: exchange", offset));
         check_bist_status($sformatf("offset %0d: BIST refused", offset), 0, -1, -1, 1, -1);
       end else begin
         bist_wins++;
         expect_sync_ignored++;
         book_bist_accepted();
+        if (bist_wins == 1)
+          accept_offset = offset;
         check_bist_status($sformatf("offset %0d: BIST running", offset), 1, -1, -1, 0, -1);
+        if (exchange_wins != 0) begin
+          end_probes[bist_wins % 2]++;
+          probe_bist_end(update_cycle + accept_offset, 2562 + bist_wins % 2, offset);
+        end
         wait_until_cycle(update_cycle + 2700);
       end
       $display("offset %0d: %s", offset, exchange_seen ? "sync_start won" : "BIST won");
@@ -1623,8 +1641,38 @@ module xseq_top_tb;
     end
     if (exchange_wins == 0 || bist_wins == 0)
       fail($sformatf("the sweep did not cross the tie: %0d exchanges, %0d BIST runs", exchange_wins, bist_wins));
+    if (end_probes[0] == 0 || end_probes[1] == 0)
+      fail($sformatf("the end of a run was probed %0d times in a+2562 and %0d times in a+2563",
+                     end_probes[0], end_probes[1]));
     check_status("after the sweep");
     check_bist_status("after the sweep", 0, 1, 1, -1, 0);
+  endtask
+
+  // One sync_start in port cycle accept_cycle + after, for a BIST run accepted
+  // in accept_cycle. The run meets sync_start up to a+2562, which is ignored;
+  // from a+2563 sync_start starts an exchange, of no program, as the accepted
+  // start marked every program unloaded.
+  task automatic probe_bist_end(int accept_cycle, int after, int offset);
+    string label;
+    label = $sformatf("offset %0d: sync_start in a+%0d, a = %0d", offset, after, accept_cycle);
+    if (cycle >= accept_cycle + after)
+      fail($sformatf("%s: cycle %0d already passed", label, accept_cycle + after));
+    wait_until_cycle(accept_cycle + after);
+    sync_start = 1'b1;
+    if (after > 2562)
+      capture_participants();
+    @(negedge clk);
+    sync_start = 1'b0;
+    if (after > 2562) begin
+      verify_exchange(label);
+    end else begin
+      expect_sync_ignored++;
+      wait_until_cycle(accept_cycle + after + LEAD + 20);
+      if (lane_records.size() != 0 || sync_done_cycles.size() != 0)
+        fail($sformatf("%s: an exchange started, while the run meets port cycles a to a+2562", label));
+      else
+        $display("%s: ignored", label);
+    end
   endtask
 
   task automatic test_reset_exchange();
